@@ -1,0 +1,264 @@
+Pawpaw-CPE specification
+========================
+
+Pawpaw-CPE is a multipath carrier-phase estimator for SRS-based uplink positioning. One instance serves a group of four
+receive antennas. For each antenna it fits up to four propagation paths to the matched SRS channel estimate with SAGE
+(space-alternating EM), and reports each path's delay on a 32-point grid, its complex amplitude, and its carrier phase, with the
+earliest present path flagged. The block is one flat level, ``pawpaw_cpe``, on ASAP7, closed at 1,105.92 MHz at the slow
+corner (SS, 0.63 V, 100 C). Ports and registers are in the Pawpaw-CPE interface note, which this document does not repeat.
+
+Function
+--------
+
+All arithmetic is integer and exact. The reference model (``model/``) computes the same numbers bit for bit, and the
+testbench compares every output beat with it. In the formulas, ``>>>`` is an arithmetic right shift (floor), ``sat16``
+clamps to -32,768 .. 32,767, and ``round15(x)`` is ``(x + 2^14) >>> 15``.
+
+Configuration of a slot
+    ``N`` subcarriers, ``P`` paths, ``S`` sweeps, grid start ``d0`` and step ``dd`` (24 bits, a full turn per subcarrier is
+    2^24), presence shift ``ps`` and guard ``gd``. ``F = floor(log2 N)`` and ``scale = floor(2^(F+16) / N)``, which lies in
+    (32,768, 65,536].
+
+Grid
+    Delay index ``d`` (0 to 31) has the phase increment ``inc(d) = (d0 + d * dd) mod 2^24``. Subcarrier ``k`` of hypothesis
+    ``d`` has the phase ``theta = (k * inc(d)) mod 2^24``.
+
+Sine table
+    ``T[i] = floor(32767 * sin(2*pi*(i + 0.5) / 1024) + 0.5)`` for ``i`` = 0 to 255. For a phase ``theta``, take
+    ``t = theta >> 14`` (10 bits), the quadrant ``q = t >> 8`` and ``i = t mod 256``. Then ``(c, s)`` is
+    ``(T[255-i], T[i])``, ``(-T[i], T[255-i])``, ``(-T[255-i], -T[i])`` or ``(T[i], -T[255-i])`` for ``q`` = 0, 1, 2, 3.
+    Each entry stands for the centre of its 1/1,024-turn interval, so the phase is rounded, not truncated.
+
+Residual
+    For antenna samples ``y[k]`` and replicas ``x_q[k]``, the update of path ``p`` uses
+    ``r[k] = sat16(y[k] - sum of x_q[k] over q != p, q < P, replica q valid)``, for I and Q separately. Replica valid flags are
+    cleared at the start of each antenna, so a path without a replica subtracts zero.
+
+Correlation
+    For each ``d``, with ``(c, s)`` of ``theta``: ``pI = round15(rI*c - rQ*s)`` and ``pQ = round15(rI*s + rQ*c)``, and
+    ``accI``, ``accQ`` are the sums of ``pI``, ``pQ`` over ``k`` = 0 to ``N-1`` (27 bits suffice; the lanes keep 28).
+    The shifted accumulators are ``sI = accI >>> F`` and ``sQ = accQ >>> F`` (18 bits), and the score is
+    ``m = sI^2 + sQ^2`` (37 bits).
+
+Peak
+    The winner is the ``d`` with the largest score, the lowest ``d`` among equal scores. Its amplitude is
+    ``AI = sat16((sI * scale + 2^15) >>> 16)`` and likewise ``AQ``. The update stores ``d``, ``m``, ``AI`` and ``AQ`` for
+    path ``p``.
+
+Replica
+    With ``(c, s)`` of ``theta = k * inc(d)`` for the winner: ``xI[k] = sat16(round15(AI*c + AQ*s))`` and
+    ``xQ[k] = sat16(round15(AQ*c - AI*s))`` for ``k`` = 0 to ``N-1``. The replica of path ``p`` then becomes valid.
+
+Sweeps
+    For each antenna, ``S`` sweeps each update paths 0 to ``P-1`` in turn. The results reported for a path are those of its
+    update in the last sweep.
+
+Detection
+    With ``M`` the largest ``m`` over the ``P`` paths, path ``p`` is present when ``m_p != 0`` and ``m_p >= (M >> ps)``.
+    Path ``q`` is stronger than path ``p`` when ``m_q > m_p``, or ``m_q = m_p`` and ``q < p``. Path ``p`` may be earliest only
+    when it is present and no stronger path has ``|d_q - d_p| <= gd``. Of those, the earliest has the lowest ``d``, and the
+    lowest ``p`` among equal ``d``. With no candidate, no path is flagged.
+
+Phase
+    An iterative vectoring CORDIC gives the angle of ``(AI, AQ)`` in units of 2^-20 turn. Start with ``x = AI``, ``y = AQ``
+    (19 bits) and ``z = 0``. If ``x < 0``, negate ``x`` and ``y`` and set ``z = 2^19``. Then for ``i`` = 0 to 15, all three
+    at once: if ``y >= 0``, ``x += y >>> i``, ``y -= x >>> i``, ``z += atan_i``; otherwise ``x -= y >>> i``,
+    ``y += x >>> i``, ``z -= atan_i``, with ``atan_i = floor(atan(2^-i) / (2*pi) * 2^20 + 0.5)`` and ``z`` modulo 2^20.
+    The reported phase is that of the fitted path at the band centre, subcarrier ``(N-1)/2``:
+    ``corr = ((N-1) * inc(d)) mod 2^25``, then ``phase = ((z - (corr >> 5)) mod 2^20 + 8) >> 4``, modulo 2^16.
+
+The band-centre phase does not move when the true delay lies between grid points. For a path at fractional delay ``u`` from
+its grid point, the correlation's angle is ``-pi * (N-1) * u`` in radians, and the correction removes exactly the part that
+belongs to the grid increment, leaving the channel's own phase at the band centre.
+
+A path midway between two grid points gives two equal neighbours at 0.637 of the amplitude, and sidelobes at 0.212 and
+0.127 further out. The guard rule keeps a sidelobe from taking the earliest flag. The cost is that a real weaker path within
+``gd`` cells of a stronger one can never be flagged earliest, which at the default of two cells is below the grid's
+resolution of two paths anyway.
+
+Units
+-----
+
+================== ============================================================================================================
+module             job
+================== ============================================================================================================
+``pawpaw_cpe``     top, instances only
+``cpe_stream_in``  input buffer, slot framing, antenna SRAM writes, configuration fetch request
+``cpe_sram_256x128`` one ``fakeram_256x128`` with its read capture bank, instances ``u_ant_ram[0..3]`` and ``u_path_ram[0..3]``
+``cpe_residual``   reads the antenna SRAM and the other paths' replica SRAMs, one word in four cycles each, and forms one
+                   residual subcarrier a cycle
+``cpe_lane``       ``LANES`` instances: phase accumulator, sine table, complex multiply-accumulate, pass-end capture and shift
+``cpe_sine_table`` quarter-wave ROM in logic, one per lane and one in the replica generator
+``cpe_peak``       squared magnitudes, running best, amplitude scaling, the serial divider for ``scale``, per-path results
+``cpe_replica``    replica of the updated path, packed four subcarriers to a word and written to that path's SRAM
+``cpe_sequencer``  antenna, sweep, path, pass and subcarrier counters, SRAM addresses and enables, replica valid flags
+``cpe_cordic``     detection, earliest-path choice, serial centre correction and CORDIC, output beats
+``cpe_stream_out`` four-entry FIFO, output register and skid buffer
+``cpe_ring``       ring node and registers, ``ring_clk`` domain
+``cpe_config_cdc`` four-phase handshake that hands the active configuration to the core and the status back
+``cpe_sync``       two-flop synchroniser
+``cpe_reset_sync`` reset synchroniser
+``cpe_clock_gate`` integrated clock gate with its reset override
+================== ============================================================================================================
+
+Internal interfaces
+~~~~~~~~~~~~~~~~~~~
+
+The core units share these signals. All are in the ``clk`` domain and active high, and ``rst`` is the synchronised core
+reset.
+
+Configuration, from ``cpe_config_cdc`` (held for the whole slot):
+
+================ ===== =================================
+signal           width meaning
+================ ===== =================================
+``cfg_n``        11    ``N``
+``cfg_paths``    3     ``P``
+``cfg_sweeps``   2     ``S``
+``cfg_start``    24    ``d0``
+``cfg_step``     24    ``dd``
+``cfg_shift``    4     ``ps``
+``cfg_guard``    3     ``gd``
+================ ===== =================================
+
+Between ``cpe_stream_in``, ``cpe_config_cdc`` and ``cpe_sequencer``:
+
+================== ===== ============== =====================================================================================
+signal             width from           meaning
+================== ===== ============== =====================================================================================
+``fetch``          1     stream_in      one-cycle request to fetch the configuration and hand over the status
+``fetch_done``     1     config_cdc     one-cycle pulse, the ``cfg_*`` signals hold the new set from this cycle on
+``status_slots``   8     stream_in      slots started, modulo 256
+``status_framing`` 8     stream_in      framing errors, modulo 256
+``slot_start``     1     stream_in      one-cycle pulse: a slot begins, ``cfg_*`` valid, loaded and cancel flags cleared
+``ant_loaded``     4     stream_in      antenna fully written, level until the next ``slot_start``
+``ant_cancel``     4     stream_in      antenna cancelled by a framing error, level until the next ``slot_start``
+``seq_idle``       1     sequencer      the previous slot is finished; high after reset
+================== ===== ============== =====================================================================================
+
+Antenna SRAM writes from ``cpe_stream_in``: ``ant_we`` (1), ``ant_sel`` (2), ``ant_addr`` (8), ``ant_wdata`` (128).
+
+Output beats from ``cpe_cordic`` to ``cpe_stream_out``: ``beat_valid``, ``beat_last``, ``beat_data`` (64, the output
+layout of the interface note) and ``beat_space`` back, high when the FIFO can take a beat in this cycle.
+
+``cpe_sram_256x128`` has ``clk``, ``ce``, ``we``, ``addr`` (8), ``wdata`` (128) and ``rdata`` (128). ``rdata`` is the
+capture register, loaded in the cycle after a read, so the word read in cycle ``t`` is on ``rdata`` in cycle ``t+2`` and
+stays there until the next read.
+
+``cpe_clock_gate`` has ``clk``, ``enable``, ``reset``, ``scan_en`` and ``gated_clk``. The gate is open while ``enable`` or
+``reset`` is high, and ``scan_en`` drives the cell's test enable. The reset term lets a synchronous reset reach a unit whose
+clock is stopped, such as a full output FIFO.
+
+Pipeline and update loop
+------------------------
+
+For antenna ``a``, sweep ``s`` and path ``p``, one update makes ``G = ceil(32 / LANES)`` passes over the ``N`` subcarriers.
+In pass ``g``, lane ``l`` tests ``d = g * LANES + l``; lanes with ``d > 31`` in the last pass are gated off. Passes follow each
+other without a gap: the pass-end capture register frees the accumulators for the next pass. The residual former reads the
+antenna SRAM and the valid replica SRAMs other than ``p`` once per pass.
+
+============================================================== ======
+stage                                                          cycles
+============================================================== ======
+residual broadcast register in each lane                       1
+multiply in two stages, then complex combine and accumulate    3
+pass-end capture and shift by ``F``                            1
+squared magnitude, one squarer pair per lane                   2
+compare across lanes and against the running best              2
+select the winning increment, start the replica phase          1
+sine table, while the amplitude is multiplied by ``scale``     2
+amplitude times steering vector, rounding                      3
+pack four subcarriers, first word                              4
+SRAM write register                                            1
+**last subcarrier in the lanes to first replica word written** **20**
+============================================================== ======
+
+The requirement is at most 24 cycles. The sequencer carries an assertion that fails a simulation when the loop takes longer.
+The accumulator closes in one cycle. The next update starts its SRAM reads only after the last replica word is written.
+
+Cycle budget
+~~~~~~~~~~~~
+
+An update takes ``G * N`` cycles of passes, about 20 cycles of loop, ``N`` cycles of replica generation and a few cycles of
+SRAM read latency. The requirement is ``1024 * G + 1100`` cycles at ``N`` = 1,024.
+
+====== === ============= =========== ====================== ======================
+LANES  G   update cycles allowed     slot, 3 sweeps         slot, 2 sweeps
+====== === ============= =========== ====================== ======================
+3      11  about 12,310  12,364      about 591,000 (over)   about 394,500
+4      8   about 9,240   9,292       about 444,300          about 296,500
+5      7   about 8,220   8,268       about 395,300          about 264,000
+====== === ============= =========== ====================== ======================
+
+A slot is 48 updates at four paths, three sweeps and four antennas, plus the first antenna's 256 beats, the configuration
+fetch (about 50 cycles) and about 120 cycles of CORDIC and output per antenna, against 552,960 cycles in a 0.5 ms slot. The
+sequencer waits for the output of one antenna to be handed to the FIFO before it starts the next, which costs the CORDIC time
+once per antenna and keeps one set of path results. The testbench's workload run prints ``FIGURE slot_cycles`` (first input beat
+to last output beat) and ``FIGURE update_cycles`` (the spacing of two antennas' outputs divided by ``P * S``).
+
+Clocks
+------
+
+============ ============= ============= =============================================================================
+clock        ``func``      ``shift``     drives
+============ ============= ============= =============================================================================
+``clk``      904.2 ps      10 ns         every core register and the eight SRAMs
+``ring_clk`` 10 ns         10 ns         ``cpe_ring``, the ring side of ``cpe_config_cdc`` and the ring reset synchroniser
+============ ============= ============= =============================================================================
+
+The two clocks are asynchronous. Every crossing goes through ``cpe_config_cdc``: the request and acknowledge each pass a
+two-flop ``cpe_sync``, and the data buses are held registers whose load follows from the synchronised handshake. ``clk`` has
+one tree from the west edge, and the SRAM clock pins hang on the register tree, not on a separate macro tree. Integrated clock
+gates behind ``cpe_clock_gate`` switch each lane, the replica generator, the CORDIC and the output stage. Their test enable is
+``scan_en``.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` each pass only through their own domain's ``cpe_reset_sync``: two flip-flops that assert and
+release synchronously. Control and state registers have a synchronous reset, since no ASAP7 scan flip-flop has an
+asynchronous one. Wide data registers that are qualified by a reset valid bit (pipeline data, SRAM capture banks) have no reset.
+The held data registers of ``cpe_config_cdc`` have no reset and load only on a new request, so a reset of one side cannot
+change data that the other side is sampling.
+
+The minimum core reset is 16 ``clk`` cycles: two for the synchroniser, one for a unit's local reset register, one for a clock
+gate to open and one edge to clear, with margin. The core side of the handshake needs no longer reset, because after reset it
+raises its request only when the acknowledge is low. The minimum ring reset is 4 ``ring_clk`` cycles for the same reason. A
+reset of one side during a fetch leaves the other side to finish the four-phase sequence on its own: the ring side drops its
+acknowledge when the request falls, and the core waits for that before it requests again.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle at 53% starting utilisation and is fixed at RTL freeze. Both streams sit on the south edge in
+the neighbour's pin order (input bits 0 to 127, ``tvalid``, ``tlast``, ``tuser``, ``tready``, then output bits 0 to 63,
+``tvalid``, ``tlast``, ``tready``), and the clocks, resets, ring and scan ports on the west edge. Pins are on M4 and M5.
+
+The eight SRAMs form one row along the north core edge, unrotated and flush with it, in four facing pairs. One SRAM of each
+pair is mirrored, so the pair's pin edges face a shared 15 um channel that holds the capture banks and hold buffers. The antenna
+SRAMs take the west half and the replica SRAMs the east half. ``cpe_residual`` sits below the middle of the row and the lanes
+in a row beneath it, so the residual broadcast runs at most half the lane row. ``cpe_peak`` and ``cpe_replica`` sit east of
+the lanes under the replica SRAMs, ``cpe_cordic`` and ``cpe_stream_out`` in the south-east by the output pins,
+``cpe_stream_in`` in the south-west by the input pins, and the ring, the CDC and the reset synchronisers at the west edge.
+
+The trial figures give about 8,000 um2 of standard cells and 11,240 um2 of SRAM, so a core of about 36,000 um2, or 232 by
+155 um. The first synthesis replaces these figures (section Sizing).
+
+Power grid
+----------
+
+M1 and M2 rails follow the rows. M5 and M6 straps carry the supply over the standard-cell area and into the SRAMs' pins, and
+an M8 and M9 mesh spreads it, with the block's supply pins on M9, where the chip's grid feeds it. Signals use M1 to M7 only.
+The static IR drop limit is 3% per rail with 3 mW for each active SRAM.
+
+Sizing
+------
+
+``LANES`` is 3 to 5. It is set to bring the synthesised cell count nearest 50,000 while three sweeps still fit in a slot.
+
+Kit update
+----------
+
+After sign-off the kit bans the full-adder, half-adder and majority cells and the half-drive XOR and XNOR cells, and raises M1
+to M7 capacitance by 12%. The update is applied by script as an ECO on the frozen database. To keep room for it, the frozen
+design keeps at least 30 ps of setup slack at the slow corner.
