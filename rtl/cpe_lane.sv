@@ -1,0 +1,158 @@
+// Correlator lane that scores one delay hypothesis per pass against the residual stream.
+module cpe_lane #(
+  parameter int INDEX = 0
+) (
+  input  logic                clk,              // lane clock, gated
+  input  logic                rst,
+  input  logic [31:0]         residual,         // Q in the high half, I in the low half
+  input  logic                residual_first,
+  input  logic                residual_last,
+  input  logic                phase_start,
+  input  logic [23:0]         pass_increment,   // increment of lane 0 in this pass
+  input  logic [23:0]         cfg_step,
+  input  logic [3:0]          log2_n,
+  output logic signed [17:0]  capture_i,
+  output logic signed [17:0]  capture_q
+);
+
+  // BROADCAST REGISTER
+  logic signed [15:0] sample_i;
+  logic signed [15:0] sample_q;
+  logic               sample_first;
+  logic               sample_last;
+
+  always_ff @(posedge clk) begin
+    sample_i <= residual[15:0];
+    sample_q <= residual[31:16];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sample_first <= 1'b0;
+      sample_last  <= 1'b0;
+    end else begin
+      sample_first <= residual_first;
+      sample_last  <= residual_last;
+    end
+  end
+
+  // PHASE ACCUMULATOR
+  // The phase runs three cycles ahead of the broadcast register, which covers the sine table and the
+  // phase register itself, so cosine and sine meet their subcarrier at the first multiply stage.
+  logic [23:0] increment;
+  logic [23:0] phase;
+
+  always_ff @(posedge clk) begin
+    if (phase_start) begin
+      increment <= pass_increment + 24'(INDEX) * cfg_step;
+      phase     <= '0;
+    end else begin
+      phase <= phase + increment;
+    end
+  end
+
+  // SINE TABLE
+  logic signed [15:0] cosine;
+  logic signed [15:0] sine;
+
+  cpe_sine_table u_sine_table (
+    .clk    (clk),
+    .phase  (phase[23:14]),
+    .cosine (cosine),
+    .sine   (sine)
+  );
+
+  // MULTIPLY, FIRST STAGE
+  // Each product is split at bit 8 of the table value, so one stage adds two 16 by 8 products.
+  logic signed [7:0]  cosine_high;
+  logic signed [8:0]  cosine_low;
+  logic signed [7:0]  sine_high;
+  logic signed [8:0]  sine_low;
+  logic signed [23:0] partial_i_high;
+  logic signed [24:0] partial_i_low;
+  logic signed [23:0] partial_q_high;
+  logic signed [24:0] partial_q_low;
+  logic               partial_first;
+  logic               partial_last;
+
+  assign cosine_high = cosine[15:8];
+  assign cosine_low = signed'({1'b0, cosine[7:0]});
+  assign sine_high = sine[15:8];
+  assign sine_low = signed'({1'b0, sine[7:0]});
+
+  always_ff @(posedge clk) begin
+    partial_i_high <= sample_i * cosine_high - sample_q * sine_high;
+    partial_i_low  <= sample_i * cosine_low - sample_q * sine_low;
+    partial_q_high <= sample_i * sine_high + sample_q * cosine_high;
+    partial_q_low  <= sample_i * sine_low + sample_q * cosine_low;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      partial_first <= 1'b0;
+      partial_last  <= 1'b0;
+    end else begin
+      partial_first <= sample_first;
+      partial_last  <= sample_last;
+    end
+  end
+
+  // MULTIPLY, SECOND STAGE AND ROUNDING
+  logic signed [31:0] sum_i;
+  logic signed [31:0] sum_q;
+  logic signed [16:0] product_i;
+  logic signed [16:0] product_q;
+  logic               product_first;
+  logic               product_last;
+
+  assign sum_i = (32'(partial_i_high) <<< 8) + 32'(partial_i_low) + 32'sd16384;
+  assign sum_q = (32'(partial_q_high) <<< 8) + 32'(partial_q_low) + 32'sd16384;
+
+  always_ff @(posedge clk) begin
+    product_i <= 17'(sum_i >>> 15);
+    product_q <= 17'(sum_q >>> 15);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      product_first <= 1'b0;
+      product_last  <= 1'b0;
+    end else begin
+      product_first <= partial_first;
+      product_last  <= partial_last;
+    end
+  end
+
+  // ACCUMULATOR
+  logic signed [27:0] accumulator_i;
+  logic signed [27:0] accumulator_q;
+  logic               accumulator_last;
+
+  always_ff @(posedge clk) begin
+    if (product_first) begin
+      accumulator_i <= 28'(product_i);
+      accumulator_q <= 28'(product_q);
+    end else begin
+      accumulator_i <= accumulator_i + 28'(product_i);
+      accumulator_q <= accumulator_q + 28'(product_q);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      accumulator_last <= 1'b0;
+    end else begin
+      accumulator_last <= product_last;
+    end
+  end
+
+  // PASS-END CAPTURE
+  // The capture register frees the accumulators for the next pass and holds until the peak unit reads it.
+  always_ff @(posedge clk) begin
+    if (accumulator_last) begin
+      capture_i <= 18'(accumulator_i >>> log2_n);
+      capture_q <= 18'(accumulator_q >>> log2_n);
+    end
+  end
+
+endmodule

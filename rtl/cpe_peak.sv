@@ -1,0 +1,360 @@
+// Peak unit that ranks the lanes after each pass, keeps the best delay and scales its amplitude.
+module cpe_peak #(
+  parameter int LANES = 4
+) (
+  input  logic                          clk,
+  input  logic                          rst,
+  input  logic [10:0]                   cfg_n,
+  input  logic [23:0]                   cfg_start,
+  input  logic [23:0]                   cfg_step,
+  input  logic                          slot_start,
+  output logic [3:0]                    log2_n,
+  output logic                          scale_ready,
+  input  logic                          capture_valid,
+  input  logic                          capture_first,     // first pass of an update
+  input  logic                          capture_last,      // last pass of an update
+  input  logic [1:0]                    update_path,
+  input  logic [LANES-1:0][17:0]        capture_i,
+  input  logic [LANES-1:0][17:0]        capture_q,
+  output logic [23:0]                   best_increment,
+  output logic signed [15:0]            amplitude_i,
+  output logic signed [15:0]            amplitude_q,
+  output logic [3:0][4:0]               path_delay,
+  output logic [3:0][34:0]              path_power,
+  output logic [3:0][23:0]              path_increment,
+  output logic [3:0][15:0]              path_amplitude_i,
+  output logic [3:0][15:0]              path_amplitude_q
+);
+
+  // FLOOR OF LOG2 N
+  logic [3:0] log2_next;
+
+  always_comb begin
+    log2_next = '0;
+    for (int b = 2; b < 11; b++) begin
+      if (cfg_n[b]) begin
+        log2_next = 4'(b);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      log2_n <= '0;
+    end else if (slot_start) begin
+      log2_n <= log2_next;
+    end
+  end
+
+  // SCALE DIVIDER
+  // Restoring division of 2^(F+16) by N, one quotient bit a cycle from bit 16 down. The remainder
+  // starts at 2^F, the part of the dividend above bit 16.
+  logic [11:0] remainder;
+  logic [16:0] scale;
+  logic [4:0]  divide_count;
+  logic        divide_busy;
+  logic        remainder_fits;
+
+  assign remainder_fits = remainder >= {1'b0, cfg_n};
+
+  always_ff @(posedge clk) begin
+    if (slot_start) begin
+      remainder <= 12'd1 << log2_next;
+    end else if (divide_busy) begin
+      if (remainder_fits) begin
+        remainder <= (remainder - {1'b0, cfg_n}) << 1;
+      end else begin
+        remainder <= remainder << 1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (divide_busy) begin
+      scale <= {scale[15:0], remainder_fits};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      divide_busy  <= 1'b0;
+      divide_count <= '0;
+      scale_ready  <= 1'b0;
+    end else if (slot_start) begin
+      divide_busy  <= 1'b1;
+      divide_count <= 5'd16;
+      scale_ready  <= 1'b0;
+    end else if (divide_busy) begin
+      divide_count <= divide_count - 5'd1;
+      if (divide_count == '0) begin
+        divide_busy <= 1'b0;
+        scale_ready <= 1'b1;
+      end
+    end
+  end
+
+  // PASS BASE
+  // Lane l of the current pass tests delay base_delay + l with increment base_increment + l * step.
+  logic [5:0]  base_delay;
+  logic [23:0] base_increment;
+
+  always_ff @(posedge clk) begin
+    if (capture_valid) begin
+      if (capture_first) begin
+        base_delay     <= '0;
+        base_increment <= cfg_start;
+      end else begin
+        base_delay     <= base_delay + 6'(LANES);
+        base_increment <= base_increment + 24'(LANES) * cfg_step;
+      end
+    end
+  end
+
+  // SQUARED MAGNITUDE, FIRST STAGE
+  // A square needs only the diagonal and one copy of each cross term, about half the partial products of
+  // a multiplier. A negative value is squared as its one's complement a, since x^2 = a^2 + 2a + 1.
+  function automatic logic [33:0] square(input logic [17:0] value);
+    logic [16:0] magnitude;
+    logic [33:0] sum;
+    magnitude = value[16:0] ^ {17{value[17]}};
+    sum = {16'd0, magnitude & {17{value[17]}}, value[17]};
+    for (int i = 0; i < 17; i++) begin
+      sum = sum + ({34{magnitude[i]}} & ((34'd1 << (2 * i)) | ((34'(magnitude) >> (i + 1)) << (2 * i + 2))));
+    end
+    return sum;
+  endfunction
+
+  logic [LANES-1:0][33:0] square_i;
+  logic [LANES-1:0][33:0] square_q;
+  logic                   square_valid;
+  logic                   square_first;
+  logic                   square_last;
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      square_i[l] <= square(capture_i[l]);
+      square_q[l] <= square(capture_q[l]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      square_valid <= 1'b0;
+      square_first <= 1'b0;
+      square_last  <= 1'b0;
+    end else begin
+      square_valid <= capture_valid;
+      square_first <= capture_first;
+      square_last  <= capture_last;
+    end
+  end
+
+  // SQUARED MAGNITUDE, SECOND STAGE
+  logic [LANES-1:0][34:0] power;
+  logic                   power_valid;
+  logic                   power_first;
+  logic                   power_last;
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      power[l] <= 35'(square_i[l]) + 35'(square_q[l]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      power_valid <= 1'b0;
+      power_first <= 1'b0;
+      power_last  <= 1'b0;
+    end else begin
+      power_valid <= square_valid;
+      power_first <= square_first;
+      power_last  <= square_last;
+    end
+  end
+
+  // COMPARE ACROSS LANES
+  // Every pair is compared at once, and ties go to the lower lane, which has the lower delay.
+  // Lanes past delay 31 in the last pass are left out.
+  logic [LANES-1:0]            lane_in_grid;
+  logic [LANES-1:0][LANES-1:0] lower_holds;   // [j][l], j < l: lane j at least as strong as lane l
+  logic [LANES-1:0]            lane_wins;
+
+  always_comb begin
+    lower_holds = '0;
+    for (int l = 0; l < LANES; l++) begin
+      lane_in_grid[l] = (base_delay + 6'(l)) <= 6'd31;
+      for (int j = 0; j < l; j++) begin
+        lower_holds[j][l] = power[j] >= power[l];
+      end
+    end
+    for (int l = 0; l < LANES; l++) begin
+      lane_wins[l] = lane_in_grid[l];
+      for (int j = 0; j < LANES; j++) begin
+        if (j < l && lane_in_grid[j] && lower_holds[j][l]) begin
+          lane_wins[l] = 1'b0;
+        end
+        if (j > l && lane_in_grid[j] && !lower_holds[l][j]) begin
+          lane_wins[l] = 1'b0;
+        end
+      end
+    end
+  end
+
+  logic [34:0]        winner_power_next;
+  logic [17:0]        winner_i_next;
+  logic [17:0]        winner_q_next;
+  logic [5:0]         winner_delay_next;
+  logic [23:0]        winner_offset_next;
+
+  always_comb begin
+    winner_power_next  = '0;
+    winner_i_next      = '0;
+    winner_q_next      = '0;
+    winner_delay_next  = '0;
+    winner_offset_next = '0;
+    for (int l = 0; l < LANES; l++) begin
+      if (lane_wins[l]) begin
+        winner_power_next  = winner_power_next | power[l];
+        winner_i_next      = winner_i_next | capture_i[l];
+        winner_q_next      = winner_q_next | capture_q[l];
+        winner_delay_next  = winner_delay_next | 6'(l);
+        winner_offset_next = winner_offset_next | (24'(l) * cfg_step);
+      end
+    end
+  end
+
+  logic [34:0]        winner_power;
+  logic signed [17:0] winner_i;
+  logic signed [17:0] winner_q;
+  logic [4:0]         winner_delay;
+  logic [23:0]        winner_increment;
+  logic               winner_valid;
+  logic               winner_first;
+  logic               winner_last;
+
+  always_ff @(posedge clk) begin
+    winner_power     <= winner_power_next;
+    winner_i         <= winner_i_next;
+    winner_q         <= winner_q_next;
+    winner_delay     <= 5'(base_delay + winner_delay_next);
+    winner_increment <= base_increment + winner_offset_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      winner_valid <= 1'b0;
+      winner_first <= 1'b0;
+      winner_last  <= 1'b0;
+    end else begin
+      winner_valid <= power_valid;
+      winner_first <= power_first;
+      winner_last  <= power_last;
+    end
+  end
+
+  // RUNNING BEST
+  // A later pass has higher delays, so it replaces the best only when strictly stronger.
+  logic [34:0]        best_power;
+  logic signed [17:0] best_i;
+  logic signed [17:0] best_q;
+  logic [4:0]         best_delay;
+  logic               best_final;
+
+  always_ff @(posedge clk) begin
+    if (winner_valid && (winner_first || winner_power > best_power)) begin
+      best_power     <= winner_power;
+      best_i         <= winner_i;
+      best_q         <= winner_q;
+      best_delay     <= winner_delay;
+      best_increment <= winner_increment;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      best_final <= 1'b0;
+    end else begin
+      best_final <= winner_valid & winner_last;
+    end
+  end
+
+  // AMPLITUDE SCALING, FIRST STAGE
+  // One multiplier takes I in the cycle after the best is final and Q in the next. Q is ready just as
+  // the replica generator's first multiply needs it.
+  logic signed [17:0] scale_operand;
+  logic signed [9:0]  scale_high;
+  logic signed [8:0]  scale_low;
+  logic signed [27:0] scaled_high;
+  logic signed [26:0] scaled_low;
+  logic               scaled_i;
+  logic               scaled_q;
+
+  assign scale_operand = scaled_i ? best_q : best_i;
+  assign scale_high = signed'({1'b0, scale[16:8]});
+  assign scale_low = signed'({1'b0, scale[7:0]});
+
+  always_ff @(posedge clk) begin
+    scaled_high <= scale_operand * scale_high;
+    scaled_low  <= scale_operand * scale_low;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scaled_i <= 1'b0;
+      scaled_q <= 1'b0;
+    end else begin
+      scaled_i <= best_final;
+      scaled_q <= scaled_i;
+    end
+  end
+
+  // AMPLITUDE SCALING, SECOND STAGE AND SATURATION
+  logic signed [35:0] rounded;
+  logic signed [19:0] quotient;
+  logic signed [15:0] saturated;
+  logic               amplitude_final;
+
+  assign rounded = (36'(scaled_high) <<< 8) + 36'(scaled_low) + 36'sd32768;
+  assign quotient = 20'(rounded >>> 16);
+
+  always_comb begin
+    if (quotient > 20'sd32767) begin
+      saturated = 16'sd32767;
+    end else if (quotient < -20'sd32768) begin
+      saturated = -16'sd32768;
+    end else begin
+      saturated = quotient[15:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scaled_i) begin
+      amplitude_i <= saturated;
+    end
+    if (scaled_q) begin
+      amplitude_q <= saturated;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      amplitude_final <= 1'b0;
+    end else begin
+      amplitude_final <= scaled_q;
+    end
+  end
+
+  // PATH RESULTS
+  // Each update overwrites its path, so after the last sweep these are the results to report.
+  always_ff @(posedge clk) begin
+    if (amplitude_final) begin
+      path_delay[update_path]       <= best_delay;
+      path_power[update_path]       <= best_power;
+      path_increment[update_path]   <= best_increment;
+      path_amplitude_i[update_path] <= amplitude_i;
+      path_amplitude_q[update_path] <= amplitude_q;
+    end
+  end
+
+endmodule
