@@ -1,47 +1,92 @@
 Design review
 =============
 
-The plan was reviewed before design work by reading and arithmetic, once on ordinary operation, limits and
-mode changes, and budgets, and a second time on the plan alone. Each finding below was worked as a concrete case. The fixes are
-in the specification and the interface note. The covering test is a run of the top-level testbench (``+test=NAME``) or a flow
-run in ``runs/``.
+The plan was reviewed before design work by reading and arithmetic, once on ordinary operation, limits and mode changes, and
+budgets, and a second time on the plan alone. Each finding was worked as a concrete case. The fixes are in the specification
+and the interface note. A covering test is a run of the top-level testbench (``+test=NAME``), which compares every output beat
+with the reference model.
 
-======= ======== ======================================================= ========================================================= ====================
-id      severity failing case                                            fix, or reason for none                                   covered by
-======= ======== ======================================================= ========================================================= ====================
-R1      serious  Amplitude divided by N with a shift only. At N = 816     Rank after a shift by floor(log2 N), scale only the        TBD
-                 a shift of 10 leaves 20% of each path in the            winner by floor(2^(F+16)/N), computed once per slot by a
-                 residual and the paths settle on one delay.             serial divider.
-R2      serious  One on-grid path with four configured: a spare path     Present bit: score nonzero and at least the strongest     TBD
-                 fits the residue at a random delay and takes the        path's shifted right by PRESENCE_SHIFT. Only present
-                 earliest flag.                                          paths can be earliest.
-R3      moderate max + min/2 reads up to 12% high, so an off-grid path  I^2 + Q^2 of the shifted accumulators, one squarer pair     TBD
-                 at 19.7 wins at index 19 for some phases.               per lane.
-R4      serious  The kit's SRAM model ORs each write into the old word,  The project's own overwrite model of fakeram_256x128,       TBD
-                 so a rewritten replica reads back wrong.                named as the macro model in every simulation.
-R5      serious  A core reset during antenna 2 misframes every later     s_axis_tuser marks the slot's first beat; after a reset   TBD
-                 antenna; a missing or extra tlast does the same.        or framing error the block drops beats until tuser.
-R6      serious  N written byte by byte is sampled half-written; an      Shadow set, COMMIT with a range check, COMMIT_ERROR.      TBD
-                 out-of-range N reaches the counters.
-R7      moderate Slot k+1 with a new N loads while slot k runs on one    One configuration per slot, fetched when the next slot's  TBD
-                 snapshot.                                               tuser beat is held and the previous slot is finished.
-R8      moderate A core reset alone changes the status word while the    Held data registers of the handshake have no reset and   TBD
-                 ring samples it.                                        load only on a new request.
-R9      serious  A framing error after antenna 0 has loaded hangs the    Cancel the antennas not fully loaded, finish the loaded   TBD
-                 block: the sequencer waits for an antenna that never    ones and end the slot. A misplaced tuser beat starts the
-                 completes, and s_axis_tready stays low.                 next slot.
-R10     serious  A path between grid points (10.25 steps at N = 1,024)   Report the phase at the band centre: subtract the fitted  TBD
-                 reports the correlation's angle, off by up to 90 deg.   replica's phase advance over (N-1)/2 subcarriers.
-R11     serious  A single path at 10.5 steps leaves sidelobes at 9 and   Guard rule: no path within GUARD cells of a stronger      TBD
-                 12 above the -12 dB test, and index 9 is flagged        path can be earliest (default two cells).
-                 earliest.
-R12     moderate A commit made while the core is idle is not used for    The configuration is fetched when the slot's tuser beat   TBD
-                 the next slot, which is then misframed or mis-gridded.  is held, so a commit completed before it applies.
-R13     moderate A synchronous reset does not reach flops behind a       The synchronised core reset opens every clock gate.       TBD
-                 closed clock gate, so a full FIFO survives a reset.     The minimum reset length counts the gate's latency.
-======= ======== ======================================================= ========================================================= ====================
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 36 14
 
-R11's guard rule has a cost that remains: a real weaker path within ``GUARD`` cells of a stronger one is never flagged earliest.
-The budgets were recomputed with the plan (update cycles at three, four and five lanes, the slot, the update loop, the outline,
-the SRAM row and the south-edge pins) and found sound. IR drop and the setup reserve for the kit update were not estimated
-from the plan, because it gives no strap sizes or path figures.
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - serious
+     - Amplitude divided by N with a shift only. At N = 816 a shift of 10 leaves 20% of each path in the residual, and the
+       paths settle on one delay.
+     - Rank after a shift by floor(log2 N), then scale only the winner by floor(2^(F+16)/N), computed once per slot by a
+       serial divider.
+     - ``review``: N = 816 and 768, one and two paths
+   * - R2
+     - serious
+     - One on-grid path with four configured. A spare path fits the residue at a random delay and takes the earliest flag.
+     - Present bit: score nonzero and at least the strongest path's score shifted right by ``PRESENCE_SHIFT``. Only present
+       paths can be earliest.
+     - ``review``: one on-grid path, one off-grid path at 19.7, two paths
+   * - R3
+     - moderate
+     - max + min/2 reads up to 12% high, so an off-grid path at 19.7 wins at index 19 for some phases.
+     - I^2 + Q^2 of the shifted accumulators, one squarer pair per lane.
+     - ``review``: delay 19.7 over 16 phases
+   * - R4
+     - serious
+     - The kit's SRAM model ORs each write into the old word, so a rewritten replica reads back wrong.
+     - The project's own overwrite model of fakeram_256x128, named as the macro model in every simulation.
+     - ``review``: replicas rewritten over three sweeps, antenna SRAMs reloaded in a second slot
+   * - R5
+     - serious
+     - A core reset during antenna 2 misframes every later antenna. A missing or extra ``tlast`` does the same.
+     - ``s_axis_tuser`` marks the slot's first beat. After a reset or a framing error the block drops beats until ``tuser``.
+     - ``framing``: core reset mid-antenna, missing and extra ``tlast``, ``tuser`` mid-slot, each followed by a clean slot
+   * - R6
+     - serious
+     - ``N`` written byte by byte is sampled half-written, and an out-of-range ``N`` reaches the counters.
+     - Shadow set, ``COMMIT`` with a range check, ``COMMIT_ERROR``.
+     - ``ring``: failed commits, partial write without commit, commit while a slot runs
+   * - R7
+     - moderate
+     - Slot k+1 with a new ``N`` loads while slot k runs, on one snapshot.
+     - One configuration per slot, fetched when the next slot's ``tuser`` beat is held and the previous slot is finished.
+     - ``stalls``: back-to-back slots with new settings and a long output hold
+   * - R8
+     - moderate
+     - A core reset alone changes the status word while the ring samples it.
+     - The held data registers of the handshake have no reset and load only on a new request.
+     - ``reset_fetch``: core reset in each of 100 cycles from ``tuser``, ring reset every second ring cycle over the fetch
+   * - R9
+     - serious
+     - A framing error after antenna 0 has loaded hangs the block. The sequencer waits for an antenna that never completes, and
+       ``s_axis_tready`` stays low.
+     - Cancel the antennas not fully loaded, finish the loaded ones and end the slot. A misplaced ``tuser`` beat starts the
+       next slot.
+     - ``framing``: errors in antennas 0, 1, 2 and 3, each followed by a clean slot
+   * - R10
+     - serious
+     - A path between grid points (10.25 steps at N = 1,024) reports the correlation's angle, off by up to 90 degrees.
+     - Report the phase at the band centre by removing the fitted replica's phase advance over (N-1)/2 subcarriers.
+     - ``offgrid``: delays 10.25, 10.49 and 10.5 against the true band-centre phase
+   * - R11
+     - serious
+     - A single path at 10.5 steps leaves sidelobes at 9 and 12 above the -12 dB test, and index 9 is flagged earliest.
+     - Guard rule: no path within ``GUARD`` cells of a stronger path can be earliest (default two cells). A real weaker path
+       that close is then never flagged, which remains as a known limit.
+     - ``offgrid``: the earliest flag at 10.5, and a later weaker path beside an off-grid one
+   * - R12
+     - moderate
+     - A commit made while the core is idle is not used for the next slot, which is then misframed or on the old grid.
+     - The configuration is fetched once the slot's ``tuser`` beat is held, so a commit completed before it applies.
+     - every run that commits a new set between slots (``review``, ``short``, ``stalls``, ``ring``)
+   * - R13
+     - moderate
+     - A synchronous reset does not reach flops behind a closed clock gate, so a full output FIFO survives a reset.
+     - The synchronised core reset opens every clock gate, and the minimum reset length counts the gate's latency.
+     - ``core_reset``: reset with the FIFO full and ``m_axis_tready`` low, and reset swept across a slot
+
+The budgets were recomputed against the plan (update cycles at three, four and five lanes, the slot, the update loop, the
+outline, the SRAM row and the south-edge pins) and held. IR drop and the setup reserve for the kit update were not estimated
+from the plan, because it gives no strap sizes or path figures. They are measured on the layout.

@@ -47,12 +47,12 @@ Input stream
 One slot is four antennas in order 0 to 3, each of ``N/4`` beats. ``N`` is the number of subcarriers, a multiple of 4 from 4 to
 1,024 (register ``N``). Beat ``w`` of antenna ``a`` holds subcarriers ``4w`` to ``4w+3``:
 
-============= ===========================================
-bits          content
-============= ===========================================
+================= ==========================================
+bits              content
+================= ==========================================
 ``32j+15:32j``    I of subcarrier ``4w+j``, signed 16 bits
 ``32j+31:32j+16`` Q of subcarrier ``4w+j``, signed 16 bits
-============= ===========================================
+================= ==========================================
 
 ``s_axis_tuser`` is high on the first beat of antenna 0 only, and ``s_axis_tlast`` is high on the last beat of each antenna
 and nowhere else.
@@ -78,8 +78,9 @@ Framing errors
     The antenna being loaded and all later antennas of the slot are cancelled. Antennas loaded before the error are still
     processed and reported, and the slot then ends. A beat with a misplaced ``tuser`` starts the next slot, exactly as a
     ``tuser`` beat after a finished slot does. After the other two errors the block discards beats until the next ``tuser``.
-    The beat that carries an early or missing ``tlast`` is discarded. Beats discarded while the block waits for ``tuser``
-    are not counted as errors.
+    The beat that carries an early or missing ``tlast`` is discarded. A beat with a misplaced ``tuser`` is taken as the
+    next slot's first beat whatever its ``tlast``. Beats discarded while the block waits for ``tuser`` are not counted as
+    errors.
 
 Output stream
 -------------
@@ -155,9 +156,10 @@ address name               bits   default  meaning
 0x20-2B ACTIVE_*                           the active set of 0x00 to 0x0B, read only
 ======= ================== ====== ======== =========================================================================
 
-Reads of 0x00 to 0x0B return the shadow set. ``SLOT_COUNT`` and ``FRAMING_ERRORS`` are copied from the core at each
-configuration fetch, so they show the state at the start of the latest slot. They hold their values through a ring reset and
-are unknown until the first fetch after power-up.
+Reads of 0x00 to 0x0B return the shadow set. ``SLOT_COUNT`` and ``FRAMING_ERRORS`` are counted in the core and cleared
+by a core reset. They are copied at each configuration fetch, so they show the counts from before the slot being fetched:
+the first fetch after a core reset reads 0 slots. The copies hold their values through a ring reset and are unknown until
+the first fetch after power-up.
 
 Meeting requests
 ----------------
@@ -169,14 +171,15 @@ ring write and commit in one cycle               cannot happen: a node executes 
 commit in the ``ring_clk`` edge of a fetch       the fetch takes the active set from before the commit
 commit during a slot                             the running slot keeps its configuration, the next slot takes the new one
 partial write without commit                     no effect on any slot, and the shadow set keeps the written bytes
-input beat and estimator read on one SRAM         cannot happen: an antenna is read only once it is fully loaded, and the next slot
+input beat and estimator read on one SRAM        cannot happen: an antenna is read only once it is fully loaded, and the next slot
                                                  loads only after the current one is finished
 replica write and residual read on one SRAM      cannot happen: a path's SRAM is not read while that path is updated
 core reset during a slot                         the slot is aborted, the output FIFO is emptied, ``s_axis_tready`` and
                                                  ``m_axis_tvalid`` stay low during the reset; ring registers keep their values
 ring reset during a slot                         register defaults return, the core finishes its slot with the configuration it holds
 reset of either side during a fetch              the other side returns to idle; the fetch is repeated or completed, and the data that
-                                                 the other side samples never changes while it is sampled
+                                                 the other side samples never changes while it is sampled; a slot whose fetch
+                                                 a ring reset cuts may take the default set
 frame cut by a ring reset                        dropped; the node waits for ``ring_in_valid`` low before it counts bytes again
 ================================================ ===================================================================================
 
@@ -193,6 +196,7 @@ reset          minimum length                  what it clears
 ``ring_rst_n`` 4 ``ring_clk`` cycles           every ring register but the copy of the core status
 ============== =============================== ===============================================================
 
-After ``rst_n`` rises, ``s_axis_tready`` goes high within 8 ``clk`` cycles. After ``ring_rst_n`` rises the node accepts
+From the fifth ``clk`` cycle after ``rst_n`` falls until the reset ends, ``s_axis_tready`` and ``m_axis_tvalid`` are
+low. After ``rst_n`` rises, ``s_axis_tready`` goes high within 8 ``clk`` cycles. After ``ring_rst_n`` rises the node accepts
 frames within 4 ``ring_clk`` cycles, once ``ring_in_valid`` has been low for a cycle. In ``shift`` mode both clocks run at
 100 MHz and ``scan_en`` is high. Scan shift leaves the design in an undefined state, so a reset must follow it.

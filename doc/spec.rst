@@ -27,7 +27,10 @@ Sine table
     ``T[i] = floor(32767 * sin(2*pi*(i + 0.5) / 1024) + 0.5)`` for ``i`` = 0 to 255. For a phase ``theta``, take
     ``t = theta >> 14`` (10 bits), the quadrant ``q = t >> 8`` and ``i = t mod 256``. Then ``(c, s)`` is
     ``(T[255-i], T[i])``, ``(-T[i], T[255-i])``, ``(-T[255-i], -T[i])`` or ``(T[i], -T[255-i])`` for ``q`` = 0, 1, 2, 3.
-    Each entry stands for the centre of its 1/1,024-turn interval, so the phase is rounded, not truncated.
+    Each entry stands for the centre of its 1/1,024-turn interval. For phases spread over the interval the error
+    averages zero. Where every increment is a multiple of 2^14, as with the default step and a zero start, every phase
+    falls on an interval's start, and the reported phase then carries a constant lead of half an interval (32 in 2^16,
+    0.18 degrees), which is the same on every antenna.
 
 Residual
     For antenna samples ``y[k]`` and replicas ``x_q[k]``, the update of path ``p`` uses
@@ -79,27 +82,27 @@ resolution of two paths anyway.
 Units
 -----
 
-================== ============================================================================================================
-module             job
-================== ============================================================================================================
-``pawpaw_cpe``     top, instances only
-``cpe_stream_in``  input buffer, slot framing, antenna SRAM writes, configuration fetch request
+==================== ============================================================================================================
+module               job
+==================== ============================================================================================================
+``pawpaw_cpe``       top, instances only
+``cpe_stream_in``    input buffer, slot framing, antenna SRAM writes, configuration fetch request
 ``cpe_sram_256x128`` one ``fakeram_256x128`` with its read capture bank, instances ``u_ant_ram[0..3]`` and ``u_path_ram[0..3]``
-``cpe_residual``   reads the antenna SRAM and the other paths' replica SRAMs, one word in four cycles each, and forms one
-                   residual subcarrier a cycle
-``cpe_lane``       ``LANES`` instances: phase accumulator, sine table, complex multiply-accumulate, pass-end capture and shift
-``cpe_sine_table`` quarter-wave ROM in logic, one per lane and one in the replica generator
-``cpe_peak``       squared magnitudes, running best, amplitude scaling, the serial divider for ``scale``, per-path results
-``cpe_replica``    replica of the updated path, packed four subcarriers to a word and written to that path's SRAM
-``cpe_sequencer``  antenna, sweep, path, pass and subcarrier counters, SRAM addresses and enables, replica valid flags
-``cpe_cordic``     detection, earliest-path choice, serial centre correction and CORDIC, output beats
-``cpe_stream_out`` four-entry FIFO, output register and skid buffer
-``cpe_ring``       ring node and registers, ``ring_clk`` domain
-``cpe_config_cdc`` four-phase handshake that hands the active configuration to the core and the status back
-``cpe_sync``       two-flop synchroniser
-``cpe_reset_sync`` reset synchroniser
-``cpe_clock_gate`` integrated clock gate with its reset override
-================== ============================================================================================================
+``cpe_residual``     reads the antenna SRAM and the other paths' replica SRAMs, one word in four cycles each, and forms one
+                     residual subcarrier a cycle
+``cpe_lane``         ``LANES`` instances: phase accumulator, sine table, complex multiply-accumulate, pass-end capture and shift
+``cpe_sine_table``   quarter-wave ROM in logic, one per lane and one in the replica generator
+``cpe_peak``         squared magnitudes, running best, amplitude scaling, the serial divider for ``scale``, per-path results
+``cpe_replica``      replica of the updated path, packed four subcarriers to a word and written to that path's SRAM
+``cpe_sequencer``    antenna, sweep, path, pass and subcarrier counters, SRAM addresses and enables, replica valid flags
+``cpe_cordic``       detection, earliest-path choice, serial centre correction and CORDIC, output beats
+``cpe_stream_out``   four-entry FIFO, output register and skid buffer
+``cpe_ring``         ring node and registers, ``ring_clk`` domain
+``cpe_config_cdc``   four-phase handshake that hands the active configuration to the core and the status back
+``cpe_sync``         two-flop synchroniser
+``cpe_reset_sync``   reset synchroniser
+``cpe_clock_gate``   integrated clock gate with its reset override
+==================== ============================================================================================================
 
 Internal interfaces
 ~~~~~~~~~~~~~~~~~~~
