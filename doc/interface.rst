@@ -118,7 +118,7 @@ byte   content
 ====== =============================================
 
 A frame is three consecutive valid bytes. Frames may follow each other without a gap. ``ring_in_valid`` low restarts the
-frame count, so an incomplete frame is dropped by the first node that counts it. Each node forwards every byte one
+frame count, so an incomplete frame is forwarded, hop count decremented, but executed by no node. Each node forwards every byte one
 ``ring_clk`` cycle later and decrements byte 0 by one (modulo 256). The node that receives a hop count of zero executes the
 frame: it writes byte 2 into the addressed register, or replaces byte 2 with the register's value for a read. A host on a
 ring of eight nodes addresses node ``k`` with hop count ``k`` and receives the frame back with hop count ``k - 8`` modulo 256.

@@ -230,6 +230,12 @@ raises its request only when the acknowledge is low. The minimum ring reset is 4
 reset of one side during a fetch leaves the other side to finish the four-phase sequence on its own: the ring side drops its
 acknowledge when the request falls, and the core waits for that before it requests again.
 
+A core reset can cut a request that the ring side has already sampled, and the ring side then still captures and
+acknowledges it 20 to 30 ns later, longer than the minimum core reset. The core side therefore waits 48 ``clk`` cycles
+(about three ring cycles plus the synchroniser) after its reset before its first request, so a late acknowledge of the old
+request can never be taken for the new one. It loads the status word when it raises the request. Ring-side captures are
+blocked during a ring reset, so the held copies load only on a new request.
+
 Floorplan
 ---------
 

@@ -52,7 +52,8 @@ module cpe_config_cdc (
   // CORE SIDE CONTROL
   // A core reset can cut a request that the ring side has already sampled, and the ring side then still captures
   // and acknowledges it. The settle count holds the first request after a reset until that late acknowledge is
-  // visible here, so the status word never changes while the ring side captures it.
+  // visible here, so the status word never changes while the ring side captures it. With the 16-cycle minimum
+  // reset, 48 cycles give about 58 ns, against three ring_clk periods and two clk edges for that acknowledge.
   localparam int SETTLE_CYCLES = 48;
 
   logic [5:0] settle_count;

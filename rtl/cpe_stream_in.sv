@@ -96,7 +96,6 @@ module cpe_stream_in (
   logic       antenna_end;
   logic       framing_error;
   logic       write_beat;
-  logic       slot_begin;
 
   assign first_beat     = (antenna == 2'd0) & (word == 8'd0);
   assign misplaced_user = head_user & ~first_beat;
@@ -108,13 +107,11 @@ module cpe_stream_in (
     pop           = 1'b0;
     write_beat    = 1'b0;
     framing_error = 1'b0;
-    slot_begin    = 1'b0;
     fetch         = 1'b0;
     case (state)
       HUNT: begin
         if (head_valid) begin
           if (head_user) begin
-            slot_begin = 1'b1;
             state_next = WAIT_IDLE;
           end else begin
             pop = 1'b1;
@@ -136,7 +133,6 @@ module cpe_stream_in (
         if (head_valid) begin
           if (misplaced_user) begin
             framing_error = 1'b1;
-            slot_begin    = 1'b1;
             state_next    = WAIT_IDLE;
           end else if (head_last != antenna_end) begin
             framing_error = 1'b1;
@@ -242,7 +238,7 @@ module cpe_stream_in (
       status_slots   <= 8'd0;
       status_framing <= 8'd0;
     end else begin
-      if (slot_begin) begin
+      if (slot_open) begin
         status_slots <= status_slots + 8'd1;
       end
       if (framing_error) begin
