@@ -41,7 +41,7 @@ Correlation
     For each ``d``, with ``(c, s)`` of ``theta``: ``pI = round15(rI*c - rQ*s)`` and ``pQ = round15(rI*s + rQ*c)``, and
     ``accI``, ``accQ`` are the sums of ``pI``, ``pQ`` over ``k`` = 0 to ``N-1`` (27 bits suffice; the lanes keep 28).
     The shifted accumulators are ``sI = accI >>> F`` and ``sQ = accQ >>> F`` (18 bits), and the score is
-    ``m = sI^2 + sQ^2`` (37 bits).
+    ``m = sI^2 + sQ^2``, which fits 35 bits because ``|sI|`` and ``|sQ|`` stay below 2^17.
 
 Peak
     The winner is the ``d`` with the largest score, the lowest ``d`` among equal scores. Its amplitude is
@@ -54,7 +54,7 @@ Replica
 
 Sweeps
     For each antenna, ``S`` sweeps each update paths 0 to ``P-1`` in turn. The results reported for a path are those of its
-    update in the last sweep.
+    update in the last sweep. The antenna's last update writes no replica, since no later update of that antenna reads it.
 
 Detection
     With ``M`` the largest ``m`` over the ``P`` paths, path ``p`` is present when ``m_p != 0`` and ``m_p >= (M >> ps)``.
@@ -176,8 +176,16 @@ SRAM write register                                            1
 **last subcarrier in the lanes to first replica word written** **20**
 ============================================================== ======
 
-The requirement is at most 24 cycles. The sequencer carries an assertion that fails a simulation when the loop takes longer.
-The accumulator closes in one cycle. The next update starts its SRAM reads only after the last replica word is written.
+The loop is counted from the cycle in which the last subcarrier stands in the broadcast registers to the cycle in which the
+first replica word stands in the SRAM write register, both included. Packing takes three cycles, because the fourth
+subcarrier goes straight into the write register, so the RTL closes the loop in 19 cycles. The requirement is at most 24. The
+sequencer carries an assertion that fails a simulation when the loop takes longer. The accumulator closes in one cycle.
+The amplitude scaling uses one multiplier, for I and then Q a cycle later. Path results are stored four cycles after the best
+is final, and the CORDIC unit starts in the next cycle. It takes about 105 cycles per antenna plus any wait for FIFO space.
+
+Antennas are taken in order. A loaded antenna is processed even if its cancel flag is also set, a cancelled one is skipped,
+and ``seq_idle`` rises after antenna 3. Each lane forms its increment as the pass increment plus its index times the step,
+and the peak unit keeps the winner's increment, so no multiply by ``d`` is needed. The next update starts its SRAM reads only after the last replica word is written.
 
 Cycle budget
 ~~~~~~~~~~~~

@@ -143,16 +143,22 @@ module cpe_cordic (
     endcase
   end
 
+  logic signed [15:0] start_i;
+  logic signed [15:0] start_q;
+
+  assign start_i = path_amplitude_i[path];
+  assign start_q = path_amplitude_q[path];
+
   always_ff @(posedge clk) begin
     case (state)
       LOAD: begin
-        if (path_amplitude_i[path][15]) begin
-          x <= -19'(signed'(path_amplitude_i[path]));
-          y <= -19'(signed'(path_amplitude_q[path]));
+        if (start_i < 0) begin
+          x <= -19'(start_i);
+          y <= -19'(start_q);
           z <= 20'h80000;
         end else begin
-          x <= 19'(signed'(path_amplitude_i[path]));
-          y <= 19'(signed'(path_amplitude_q[path]));
+          x <= 19'(start_i);
+          y <= 19'(start_q);
           z <= '0;
         end
         correction <= '0;
@@ -278,7 +284,11 @@ module cpe_cordic (
             beat_valid <= 1'b0;
             beat_last  <= 1'b0;
             path       <= path + 2'd1;
-            state      <= path_is_last ? IDLE : LOAD;
+            if (path_is_last) begin
+              state <= IDLE;
+            end else begin
+              state <= LOAD;
+            end
           end
         end
 

@@ -37,8 +37,8 @@ module cpe_lane #(
   end
 
   // PHASE ACCUMULATOR
-  // The phase runs three cycles ahead of the broadcast register, which covers the sine table and the
-  // phase register itself, so cosine and sine meet their subcarrier at the first multiply stage.
+  // A subcarrier's phase is in this register two cycles before its sample is in the broadcast register,
+  // which covers the sine table, so cosine and sine meet their sample at the first multiply stage.
   logic [23:0] increment;
   logic [23:0] phase;
 
@@ -63,15 +63,20 @@ module cpe_lane #(
   );
 
   // MULTIPLY, FIRST STAGE
-  // Each product is split at bit 8 of the table value, so one stage adds two 16 by 8 products.
+  // Each product is split at bit 8 of the table value, and the eight 16 by 8 products are registered
+  // apart, so this stage holds no adder across products.
   logic signed [7:0]  cosine_high;
   logic signed [8:0]  cosine_low;
   logic signed [7:0]  sine_high;
   logic signed [8:0]  sine_low;
-  logic signed [23:0] partial_i_high;
-  logic signed [24:0] partial_i_low;
-  logic signed [23:0] partial_q_high;
-  logic signed [24:0] partial_q_low;
+  logic signed [23:0] i_cosine_high;
+  logic signed [23:0] i_cosine_low;
+  logic signed [23:0] q_sine_high;
+  logic signed [23:0] q_sine_low;
+  logic signed [23:0] i_sine_high;
+  logic signed [23:0] i_sine_low;
+  logic signed [23:0] q_cosine_high;
+  logic signed [23:0] q_cosine_low;
   logic               partial_first;
   logic               partial_last;
 
@@ -81,10 +86,14 @@ module cpe_lane #(
   assign sine_low = signed'({1'b0, sine[7:0]});
 
   always_ff @(posedge clk) begin
-    partial_i_high <= sample_i * cosine_high - sample_q * sine_high;
-    partial_i_low  <= sample_i * cosine_low - sample_q * sine_low;
-    partial_q_high <= sample_i * sine_high + sample_q * cosine_high;
-    partial_q_low  <= sample_i * sine_low + sample_q * cosine_low;
+    i_cosine_high <= sample_i * cosine_high;
+    i_cosine_low  <= sample_i * cosine_low;
+    q_sine_high   <= sample_q * sine_high;
+    q_sine_low    <= sample_q * sine_low;
+    i_sine_high   <= sample_i * sine_high;
+    i_sine_low    <= sample_i * sine_low;
+    q_cosine_high <= sample_q * cosine_high;
+    q_cosine_low  <= sample_q * cosine_low;
   end
 
   always_ff @(posedge clk) begin
@@ -105,8 +114,8 @@ module cpe_lane #(
   logic               product_first;
   logic               product_last;
 
-  assign sum_i = (32'(partial_i_high) <<< 8) + 32'(partial_i_low) + 32'sd16384;
-  assign sum_q = (32'(partial_q_high) <<< 8) + 32'(partial_q_low) + 32'sd16384;
+  assign sum_i = (32'(i_cosine_high) <<< 8) - (32'(q_sine_high) <<< 8) + 32'(i_cosine_low) - 32'(q_sine_low) + 32'sd16384;
+  assign sum_q = (32'(i_sine_high) <<< 8) + (32'(q_cosine_high) <<< 8) + 32'(i_sine_low) + 32'(q_cosine_low) + 32'sd16384;
 
   always_ff @(posedge clk) begin
     product_i <= 17'(sum_i >>> 15);

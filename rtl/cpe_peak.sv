@@ -112,28 +112,43 @@ module cpe_peak #(
 
   // SQUARED MAGNITUDE, FIRST STAGE
   // A square needs only the diagonal and one copy of each cross term, about half the partial products of
-  // a multiplier. A negative value is squared as its one's complement a, since x^2 = a^2 + 2a + 1.
-  function automatic logic [33:0] square(input logic [17:0] value);
+  // a multiplier. A negative value is squared as its one's complement a, since x^2 = a^2 + 2a + 1. The
+  // rows are summed in two registered halves, the diagonal and cross rows 0 to 7, and rows 8 to 15.
+  function automatic logic [33:0] square_half(input logic [17:0] value, input logic upper);
     logic [16:0] magnitude;
+    logic [33:0] diagonal;
     logic [33:0] sum;
     magnitude = value[16:0] ^ {17{value[17]}};
-    sum = {16'd0, magnitude & {17{value[17]}}, value[17]};
+    diagonal = '0;
     for (int i = 0; i < 17; i++) begin
-      sum = sum + ({34{magnitude[i]}} & ((34'd1 << (2 * i)) | ((34'(magnitude) >> (i + 1)) << (2 * i + 2))));
+      diagonal[2 * i] = magnitude[i];
+    end
+    sum = '0;
+    if (!upper) begin
+      sum = diagonal + {16'd0, magnitude & {17{value[17]}}, value[17]};
+    end
+    for (int i = 0; i < 16; i++) begin
+      if ((i >= 8) == upper) begin
+        sum = sum + ({34{magnitude[i]}} & ((34'(magnitude) >> (i + 1)) << (2 * i + 2)));
+      end
     end
     return sum;
   endfunction
 
-  logic [LANES-1:0][33:0] square_i;
-  logic [LANES-1:0][33:0] square_q;
+  logic [LANES-1:0][33:0] square_i_lower;
+  logic [LANES-1:0][33:0] square_i_upper;
+  logic [LANES-1:0][33:0] square_q_lower;
+  logic [LANES-1:0][33:0] square_q_upper;
   logic                   square_valid;
   logic                   square_first;
   logic                   square_last;
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      square_i[l] <= square(capture_i[l]);
-      square_q[l] <= square(capture_q[l]);
+      square_i_lower[l] <= square_half(capture_i[l], 1'b0);
+      square_i_upper[l] <= square_half(capture_i[l], 1'b1);
+      square_q_lower[l] <= square_half(capture_q[l], 1'b0);
+      square_q_upper[l] <= square_half(capture_q[l], 1'b1);
     end
   end
 
@@ -157,7 +172,7 @@ module cpe_peak #(
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      power[l] <= 35'(square_i[l]) + 35'(square_q[l]);
+      power[l] <= 35'(square_i_lower[l]) + 35'(square_i_upper[l]) + 35'(square_q_lower[l]) + 35'(square_q_upper[l]);
     end
   end
 
@@ -177,24 +192,26 @@ module cpe_peak #(
   // Every pair is compared at once, and ties go to the lower lane, which has the lower delay.
   // Lanes past delay 31 in the last pass are left out.
   logic [LANES-1:0]            lane_in_grid;
-  logic [LANES-1:0][LANES-1:0] lower_holds;   // [j][l], j < l: lane j at least as strong as lane l
+  logic [LANES*LANES-1:0]      lower_holds;   // bit j * LANES + l is set when lane j is at least as strong as a higher lane l
   logic [LANES-1:0]            lane_wins;
 
   always_comb begin
     lower_holds = '0;
     for (int l = 0; l < LANES; l++) begin
       lane_in_grid[l] = (base_delay + 6'(l)) <= 6'd31;
-      for (int j = 0; j < l; j++) begin
-        lower_holds[j][l] = power[j] >= power[l];
+      for (int j = 0; j < LANES; j++) begin
+        if (j < l) begin
+          lower_holds[j * LANES + l] = power[j] >= power[l];
+        end
       end
     end
     for (int l = 0; l < LANES; l++) begin
       lane_wins[l] = lane_in_grid[l];
       for (int j = 0; j < LANES; j++) begin
-        if (j < l && lane_in_grid[j] && lower_holds[j][l]) begin
+        if (j < l && lane_in_grid[j] && lower_holds[j * LANES + l]) begin
           lane_wins[l] = 1'b0;
         end
-        if (j > l && lane_in_grid[j] && !lower_holds[l][j]) begin
+        if (j > l && lane_in_grid[j] && !lower_holds[l * LANES + j]) begin
           lane_wins[l] = 1'b0;
         end
       end
@@ -256,18 +273,20 @@ module cpe_peak #(
   // RUNNING BEST
   // A later pass has higher delays, so it replaces the best only when strictly stronger.
   logic [34:0]        best_power;
-  logic signed [17:0] best_i;
   logic signed [17:0] best_q;
   logic [4:0]         best_delay;
   logic               best_final;
+  logic signed [17:0] scale_operand;      // best I, then best Q while the amplitude is scaled
 
   always_ff @(posedge clk) begin
     if (winner_valid && (winner_first || winner_power > best_power)) begin
+      scale_operand  <= winner_i;
       best_power     <= winner_power;
-      best_i         <= winner_i;
       best_q         <= winner_q;
       best_delay     <= winner_delay;
       best_increment <= winner_increment;
+    end else if (best_final) begin
+      scale_operand <= best_q;
     end
   end
 
@@ -281,22 +300,25 @@ module cpe_peak #(
 
   // AMPLITUDE SCALING, FIRST STAGE
   // One multiplier takes I in the cycle after the best is final and Q in the next. Q is ready just as
-  // the replica generator's first multiply needs it.
-  logic signed [17:0] scale_operand;
-  logic signed [9:0]  scale_high;
-  logic signed [8:0]  scale_low;
-  logic signed [27:0] scaled_high;
-  logic signed [26:0] scaled_low;
+  // the replica generator's first multiply needs it. The operand register holds the best I and takes
+  // best_q for the second cycle, which keeps a multiplexer out of the multiply stage.
+  logic signed [5:0]  scale_high;
+  logic signed [6:0]  scale_middle;
+  logic signed [6:0]  scale_low;
+  logic signed [23:0] scaled_high;
+  logic signed [24:0] scaled_middle;
+  logic signed [24:0] scaled_low;
   logic               scaled_i;
   logic               scaled_q;
 
-  assign scale_operand = scaled_i ? best_q : best_i;
-  assign scale_high = signed'({1'b0, scale[16:8]});
-  assign scale_low = signed'({1'b0, scale[7:0]});
+  assign scale_high = signed'({1'b0, scale[16:12]});
+  assign scale_middle = signed'({1'b0, scale[11:6]});
+  assign scale_low = signed'({1'b0, scale[5:0]});
 
   always_ff @(posedge clk) begin
-    scaled_high <= scale_operand * scale_high;
-    scaled_low  <= scale_operand * scale_low;
+    scaled_high   <= scale_operand * scale_high;
+    scaled_middle <= scale_operand * scale_middle;
+    scaled_low    <= scale_operand * scale_low;
   end
 
   always_ff @(posedge clk) begin
@@ -315,7 +337,7 @@ module cpe_peak #(
   logic signed [15:0] saturated;
   logic               amplitude_final;
 
-  assign rounded = (36'(scaled_high) <<< 8) + 36'(scaled_low) + 36'sd32768;
+  assign rounded = (36'(scaled_high) <<< 12) + (36'(scaled_middle) <<< 6) + 36'(scaled_low) + 36'sd32768;
   assign quotient = 20'(rounded >>> 16);
 
   always_comb begin

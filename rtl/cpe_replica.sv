@@ -66,14 +66,19 @@ module cpe_replica (
   end
 
   // MULTIPLY, FIRST STAGE
+  // As in the lanes, the eight 16 by 8 products are registered apart.
   logic signed [7:0]  cosine_high;
   logic signed [8:0]  cosine_low;
   logic signed [7:0]  sine_high;
   logic signed [8:0]  sine_low;
-  logic signed [23:0] partial_i_high;
-  logic signed [24:0] partial_i_low;
-  logic signed [23:0] partial_q_high;
-  logic signed [24:0] partial_q_low;
+  logic signed [23:0] i_cosine_high;
+  logic signed [23:0] i_cosine_low;
+  logic signed [23:0] q_sine_high;
+  logic signed [23:0] q_sine_low;
+  logic signed [23:0] i_sine_high;
+  logic signed [23:0] i_sine_low;
+  logic signed [23:0] q_cosine_high;
+  logic signed [23:0] q_cosine_low;
   logic               partial_valid;
 
   assign cosine_high = cosine[15:8];
@@ -82,10 +87,14 @@ module cpe_replica (
   assign sine_low = signed'({1'b0, sine[7:0]});
 
   always_ff @(posedge clk) begin
-    partial_i_high <= amplitude_i * cosine_high + amplitude_q * sine_high;
-    partial_i_low  <= amplitude_i * cosine_low + amplitude_q * sine_low;
-    partial_q_high <= amplitude_q * cosine_high - amplitude_i * sine_high;
-    partial_q_low  <= amplitude_q * cosine_low - amplitude_i * sine_low;
+    i_cosine_high <= amplitude_i * cosine_high;
+    i_cosine_low  <= amplitude_i * cosine_low;
+    q_sine_high   <= amplitude_q * sine_high;
+    q_sine_low    <= amplitude_q * sine_low;
+    i_sine_high   <= amplitude_i * sine_high;
+    i_sine_low    <= amplitude_i * sine_low;
+    q_cosine_high <= amplitude_q * cosine_high;
+    q_cosine_low  <= amplitude_q * cosine_low;
   end
 
   always_ff @(posedge clk) begin
@@ -103,8 +112,8 @@ module cpe_replica (
   logic signed [16:0] rounded_q;
   logic               rounded_valid;
 
-  assign sum_i = (32'(partial_i_high) <<< 8) + 32'(partial_i_low) + 32'sd16384;
-  assign sum_q = (32'(partial_q_high) <<< 8) + 32'(partial_q_low) + 32'sd16384;
+  assign sum_i = (32'(i_cosine_high) <<< 8) + (32'(q_sine_high) <<< 8) + 32'(i_cosine_low) + 32'(q_sine_low) + 32'sd16384;
+  assign sum_q = (32'(q_cosine_high) <<< 8) - (32'(i_sine_high) <<< 8) + 32'(q_cosine_low) - 32'(i_sine_low) + 32'sd16384;
 
   always_ff @(posedge clk) begin
     rounded_i <= 17'(sum_i >>> 15);

@@ -27,8 +27,15 @@ module cpe_residual (
 
   always_ff @(posedge clk) begin
     sample <= sample_word[32 * select_lane +: 32];
-    for (int q = 0; q < 4; q++) begin
-      replica[q] <= subtract[q] ? replica_word[q][32 * select_lane +: 32] : '0;
+  end
+
+  for (genvar q = 0; q < 4; q++) begin : g_replica
+    logic [127:0] word;
+
+    assign word = replica_word[q];
+
+    always_ff @(posedge clk) begin
+      replica[q] <= subtract[q] ? word[32 * select_lane +: 32] : '0;
     end
   end
 

@@ -135,7 +135,7 @@ module cpe_sequencer #(
           end
         end
 
-        // Antennas are taken in order; a cancelled antenna is skipped.
+        // Antennas are taken in order, and a cancelled antenna is skipped.
         WAIT_ANTENNA: begin
           if (ant_loaded[antenna]) begin
             if (scale_ready) begin
@@ -162,7 +162,11 @@ module cpe_sequencer #(
             subcarrier <= '0;
             if (issue_last_pass) begin
               pass  <= '0;
-              state <= final_update ? WAIT_RESULT : WAIT_REPLICA;
+              if (final_update) begin
+                state <= WAIT_RESULT;
+              end else begin
+                state <= WAIT_REPLICA;
+              end
             end else begin
               pass <= pass + 4'd1;
             end
@@ -386,7 +390,7 @@ module cpe_sequencer #(
 
   // UPDATE LOOP CHECK
   // Counts from the last subcarrier in the broadcast registers to the first replica word in the SRAM
-  // write register; only the assertion reads the count.
+  // write register. Only the assertion reads the count, so synthesis drops it.
   logic       loop_open;
   logic [5:0] loop_cycles;
 
