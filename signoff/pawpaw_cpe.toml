@@ -2,9 +2,12 @@ include = "signoff/pawpaw_cpe.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+stage = "final"
+
 [files]
 synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
+odb = "build/flow/$stage.odb"
 gds = "build/flow/final.gds"
 
 [[mode]]
@@ -24,3 +27,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched by the physical flow"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_cdc.request", "u_config_cdc.acknowledge"]
+reason = "four-phase request and acknowledge of the configuration fetch, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_cdc.config_held_ring", "u_config_cdc.status_held"]
+reason = "held data registers, loaded only on a new request and sampled after the synchronised acknowledge or request"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "outside reset pins, each into its own domain's reset synchroniser"

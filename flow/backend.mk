@@ -1,0 +1,43 @@
+# BACK END
+# Clock tree, routing, fix-up, finishing and hand-off views, each stage on
+# six threads with a content stamp like the placement stages.
+BE_THREADS := 6
+BE_SETTINGS := $(SETTINGS) constraints/shift.sdc flow/backend.tcl
+BE_STAGE = mkdir -p $(FLOW)/logs && FLOW_BUILD=$(CURDIR)/$(FLOW) $(OPENROAD) -exit -no_init -threads $(BE_THREADS) \
+  -log $(FLOW)/logs/$(1).log flow/$(1).tcl
+
+$(FLOW)/cts.stamp: $(FLOW)/placed.odb FORCE
+	@flow/stamp.sh $@ $(FLOW)/placed.odb flow/cts.tcl $(BE_SETTINGS)
+$(FLOW)/cts.odb: $(FLOW)/cts.stamp
+	$(call BE_STAGE,cts)
+
+$(FLOW)/route.stamp: $(FLOW)/cts.odb FORCE
+	@flow/stamp.sh $@ $(FLOW)/cts.odb flow/route.tcl $(BE_SETTINGS)
+$(FLOW)/route.odb: $(FLOW)/route.stamp
+	$(call BE_STAGE,route)
+
+$(FLOW)/route_eco.stamp: $(FLOW)/route.odb FORCE
+	@flow/stamp.sh $@ $(FLOW)/route.odb $(FLOW)/route.spef flow/eco_fix.tcl $(BE_SETTINGS)
+$(FLOW)/route_eco.odb: $(FLOW)/route_eco.stamp
+	$(call BE_STAGE,eco_fix)
+
+$(FLOW)/final.stamp: $(FLOW)/route_eco.odb FORCE
+	@flow/stamp.sh $@ $(FLOW)/route_eco.odb flow/finish.tcl flow/route_image.py $(BE_SETTINGS)
+$(FLOW)/final.odb $(FLOW)/final.def $(FLOW)/final.gds &: $(FLOW)/final.stamp
+	$(call BE_STAGE,finish)
+
+# One session a corner, so that each Liberty view holds only its own corner.
+VIEW_CORNERS := slow fast
+$(FLOW)/views.stamp: $(FLOW)/final.odb FORCE
+	@flow/stamp.sh $@ $(FLOW)/final.odb flow/views.tcl constraints/func.sdc
+$(FLOW)/views/pawpaw_cpe.lef: $(FLOW)/views.stamp
+	mkdir -p $(FLOW)/logs
+	$(foreach corner,$(VIEW_CORNERS),FLOW_BUILD=$(CURDIR)/$(FLOW) VIEW_CORNER=$(corner) $(OPENROAD) -exit -no_init \
+	  -threads $(BE_THREADS) -log $(FLOW)/logs/views_$(corner).log flow/views.tcl &&) true
+
+.PHONY: cts route eco_fix finish views
+cts: $(FLOW)/cts.odb
+route: $(FLOW)/route.odb
+eco_fix: $(FLOW)/route_eco.odb
+finish: $(FLOW)/final.gds
+views: $(FLOW)/views/pawpaw_cpe.lef

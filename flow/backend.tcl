@@ -1,0 +1,79 @@
+source [file dirname [info script]]/settings.tcl
+set_thread_count 6
+
+# ROUTING LAYERS
+# Signals and clocks stay on M2 to M7. The congestion adjustments are taken
+# from the global-route runs on this floorplan: M2 carries the cells' pin
+# access and the hold buffers' short hops, so it keeps the most room.
+set routing_adjustments {M2 0.45 M3 0.30 M4 0.25 M5 0.20 M6 0.15 M7 0.15}
+
+# CLOCK WIRES
+# The platform's estimate for clock wires is 51 ohm/um, but the tree is
+# routed on M5 and above, which has 19.
+proc set_clock_wire_rc {} {
+  set_wire_rc -clock -layer M5
+}
+
+# STAGE RECORD
+# Each stage replaces its own row in the run notes: setup at the slow corner,
+# hold at the fast corner, global-route overflow, router DRC and cell area.
+proc cell_figures {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cells 0
+  set slvt 0
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller]} continue
+    if {[string match TAPCELL* [$master getName]]} continue
+    incr cells
+    if {[string match *_SL [$master getName]]} { incr slvt }
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+  return [list $cells $area [expr {100.0 * $slvt / max($cells, 1)}]]
+}
+
+proc record_stage {stage {overflow -} {drc -}} {
+  global build_dir
+  set setup_wns [sta::worst_slack -max -scene slow]
+  set setup_tns [sta::total_negative_slack -max -scene slow]
+  set hold_wns [sta::worst_slack -min -scene fast]
+  set hold_tns [sta::total_negative_slack -min -scene fast]
+  lassign [cell_figures] cells area slvt
+  set row [format "| %s | %.1f | %.1f | %.1f | %.1f | %s | %s | %d | %.1f | %.1f |" \
+    $stage $setup_wns $setup_tns $hold_wns $hold_tns $overflow $drc $cells $area $slvt]
+  puts "RECORD $row"
+
+  set notes $build_dir/be_notes.md
+  set lines {}
+  if {[file exists $notes]} {
+    set file [open $notes]
+    set lines [split [string trimright [read $file] \n] \n]
+    close $file
+  } else {
+    lappend lines "# Back-end stage figures" ""
+    lappend lines "Setup is at the slow corner and hold at the fast corner, both in ps with 5% OCV."
+    lappend lines ""
+    lappend lines "| stage | setup WNS | setup TNS | hold WNS | hold TNS | overflow | router DRC | cells | cell area (um2) | SLVT (%) |"
+    lappend lines "| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |"
+  }
+  set kept {}
+  foreach line $lines {
+    if {![string match "| $stage |*" $line]} { lappend kept $line }
+  }
+  lappend kept $row
+  set file [open $notes.tmp w]
+  puts $file [join $kept \n]
+  close $file
+  file rename -force $notes.tmp $notes
+}
+
+proc report_corners {name} {
+  global build_dir
+  set report $build_dir/${name}_timing.txt
+  report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -format end > $report
+  report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 -format end >> $report
+  report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 1 >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+}

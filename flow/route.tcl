@@ -1,0 +1,63 @@
+source [file dirname [info script]]/backend.tcl
+set ::clock_tree_built 1
+load_design $build_dir/cts.odb
+set_clock_wire_rc
+
+# GLOBAL ROUTE
+# The router stops with an error if overflow remains after its congestion
+# iterations, and the map it leaves is read to set the layer adjustments.
+dict for {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage global_route
+record_stage global_route 0
+
+# REPAIR ON GLOBAL ROUTES
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes 4
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repair.rpt
+check_placement
+global_connect
+estimate_parasitics -global_routing
+report_corners global_route
+report_stage global_route_repair
+record_stage global_route_repair 0
+
+# ANTENNAS
+# The ASAP7 technology LEF states no antenna rules, so this normally finds
+# nothing. Jumpers are used because the library has no diode cell.
+if {[check_antennas -report_file $build_dir/route_antennas_global.txt]} {
+  repair_antennas -jumper_only -iterations 3
+}
+write_guides $build_dir/route.guide
+save_design global_route
+
+# DETAILED ROUTE
+set drc_report $build_dir/route_drc.rpt
+detailed_route -output_drc $drc_report -output_maze $build_dir/route_maze.log \
+  -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 -verbose 1
+if {![design_is_routed -verbose]} {
+  error "nets remain unrouted"
+}
+check_antennas -report_file $build_dir/route_antennas.txt
+set drc_count [drt::detailed_route_num_drvs]
+puts "ROUTE router DRC markers $drc_count"
+save_design route
+
+# EXTRACTED TIMING
+# The database is written first, because extraction drops the router's
+# patches from it.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/route.spef
+read_spef -corner slow $build_dir/route.spef
+read_spef -corner fast $build_dir/route.spef
+report_corners route
+report_stage route
+record_stage route 0 $drc_count
