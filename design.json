@@ -8,6 +8,8 @@
     "rtl/cpe_config_cdc.sv",
     "rtl/cpe_stream_in.sv",
     "rtl/cpe_sram_256x128.sv",
+    "rtl/cpe_multiply.sv",
+    "rtl/cpe_square.sv",
     "rtl/cpe_sine_table.sv",
     "rtl/cpe_residual.sv",
     "rtl/cpe_lane.sv",

@@ -96,6 +96,8 @@ module               job
 ``cpe_replica``      replica of the updated path, packed four subcarriers to a word and written to that path's SRAM
 ``cpe_sequencer``    antenna, sweep, path, pass and subcarrier counters, SRAM addresses and enables, replica valid flags
 ``cpe_cordic``       detection, earliest-path choice, serial centre correction and CORDIC, output beats
+``cpe_multiply``     registered signed product with its own operand register, used in the lanes, peak and replica
+``cpe_square``       one registered half of an 18-bit square
 ``cpe_stream_out``   four-entry FIFO, output register and skid buffer
 ``cpe_ring``         ring node and registers, ``ring_clk`` domain
 ``cpe_config_cdc``   four-phase handshake that hands the active configuration to the core and the status back
@@ -170,16 +172,20 @@ squared magnitude, one squarer pair per lane                   2
 compare across lanes and against the running best              2
 select the winning increment, start the replica phase          1
 sine table, while the amplitude is multiplied by ``scale``     2
-amplitude times steering vector, rounding                      3
+amplitude copy, times steering vector, rounding                4
 pack four subcarriers, first word                              4
 SRAM write register                                            1
-**last subcarrier in the lanes to first replica word written** **20**
+**last subcarrier in the lanes to first replica word written** **21**
 ============================================================== ======
 
 The loop is counted from the cycle in which the last subcarrier stands in the broadcast registers to the cycle in which the
 first replica word stands in the SRAM write register, both included. Packing takes three cycles, because the fourth
-subcarrier goes straight into the write register, so the RTL closes the loop in 19 cycles. The requirement is at most 24. The
-sequencer carries an assertion that fails a simulation when the loop takes longer. The accumulator closes in one cycle.
+subcarrier goes straight into the write register, so the RTL closes the loop in 20 cycles. The requirement is at most 24. The
+sequencer carries an assertion that fails a simulation when the loop takes longer. The accumulator closes in one cycle. It is kept as two 14-bit halves, and the low half's carry enters the high half a
+cycle later, so the pass-end capture adds any pending carry before the shift. Every product sits in a small module of its
+own (``cpe_multiply``, ``cpe_square``), because synthesis maps each kept module separately and a multiply among eight in one
+module came out 300 ps slower than alone. Each multiplier keeps its own copy of the shared operand, so the residual broadcast
+and the replica amplitude reach their loads through one register stage.
 The amplitude scaling uses one multiplier, for I and then Q a cycle later. Path results are stored four cycles after the best
 is final, and the CORDIC unit starts in the next cycle. It takes about 105 cycles per antenna plus any wait for FIFO space.
 

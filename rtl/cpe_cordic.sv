@@ -110,14 +110,13 @@ module cpe_cordic (
   logic signed [18:0] y_shifted;
   logic [19:0]        angle_step;
   logic [9:0]         last_subcarrier;
-  logic               correction_bit;
+  logic [9:0]         correction_bits;    // N - 1, most significant bit first
   logic [19:0]        centre_angle;
   logic [19:0]        rounded_angle;
 
   assign x_shifted = x >>> iteration;
   assign y_shifted = y >>> iteration;
   assign last_subcarrier = 10'(cfg_n - 11'd1);
-  assign correction_bit = iteration < 4'd10 && last_subcarrier[4'd9 - iteration];
   assign centre_angle = z - correction[24:5];
   assign rounded_angle = centre_angle + 20'd8;
 
@@ -161,7 +160,8 @@ module cpe_cordic (
           y <= 19'(start_q);
           z <= '0;
         end
-        correction <= '0;
+        correction      <= '0;
+        correction_bits <= last_subcarrier;
       end
       ROTATE: begin
         if (!y[18]) begin
@@ -174,7 +174,8 @@ module cpe_cordic (
           z <= z - angle_step;
         end
         if (iteration < 4'd10) begin
-          correction <= (correction << 1) + (correction_bit ? {1'b0, path_increment[path]} : 25'd0);
+          correction      <= (correction << 1) + (correction_bits[9] ? {1'b0, path_increment[path]} : 25'd0);
+          correction_bits <= correction_bits << 1;
         end
       end
       default: begin

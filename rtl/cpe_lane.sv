@@ -16,15 +16,9 @@ module cpe_lane #(
 );
 
   // BROADCAST REGISTER
-  logic signed [15:0] sample_i;
-  logic signed [15:0] sample_q;
+  // The residual sample itself is registered inside each multiplier, so every copy drives one multiplier.
   logic               sample_first;
   logic               sample_last;
-
-  always_ff @(posedge clk) begin
-    sample_i <= residual[15:0];
-    sample_q <= residual[31:16];
-  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -65,18 +59,20 @@ module cpe_lane #(
   // MULTIPLY, FIRST STAGE
   // Each product is split at bit 8 of the table value, and the eight 16 by 8 products are registered
   // apart, so this stage holds no adder across products.
+  logic signed [15:0] residual_i;
+  logic signed [15:0] residual_q;
   logic signed [7:0]  cosine_high;
   logic signed [8:0]  cosine_low;
   logic signed [7:0]  sine_high;
   logic signed [8:0]  sine_low;
   logic signed [23:0] i_cosine_high;
-  logic signed [23:0] i_cosine_low;
+  logic signed [24:0] i_cosine_low;
   logic signed [23:0] q_sine_high;
-  logic signed [23:0] q_sine_low;
+  logic signed [24:0] q_sine_low;
   logic signed [23:0] i_sine_high;
-  logic signed [23:0] i_sine_low;
+  logic signed [24:0] i_sine_low;
   logic signed [23:0] q_cosine_high;
-  logic signed [23:0] q_cosine_low;
+  logic signed [24:0] q_cosine_low;
   logic               partial_first;
   logic               partial_last;
 
@@ -84,17 +80,17 @@ module cpe_lane #(
   assign cosine_low = signed'({1'b0, cosine[7:0]});
   assign sine_high = sine[15:8];
   assign sine_low = signed'({1'b0, sine[7:0]});
+  assign residual_i = residual[15:0];
+  assign residual_q = residual[31:16];
 
-  always_ff @(posedge clk) begin
-    i_cosine_high <= sample_i * cosine_high;
-    i_cosine_low  <= sample_i * cosine_low;
-    q_sine_high   <= sample_q * sine_high;
-    q_sine_low    <= sample_q * sine_low;
-    i_sine_high   <= sample_i * sine_high;
-    i_sine_low    <= sample_i * sine_low;
-    q_cosine_high <= sample_q * cosine_high;
-    q_cosine_low  <= sample_q * cosine_low;
-  end
+  cpe_multiply #(.A_WIDTH(16), .B_WIDTH(8), .REGISTER_A(1'b1)) u_i_cosine_high (.clk(clk), .a(residual_i), .b(cosine_high), .product(i_cosine_high));
+  cpe_multiply #(.A_WIDTH(16), .B_WIDTH(9), .REGISTER_A(1'b1)) u_i_cosine_low  (.clk(clk), .a(residual_i), .b(cosine_low),  .product(i_cosine_low));
+  cpe_multiply #(.A_WIDTH(16), .B_WIDTH(8), .REGISTER_A(1'b1)) u_q_sine_high   (.clk(clk), .a(residual_q), .b(sine_high),   .product(q_sine_high));
+  cpe_multiply #(.A_WIDTH(16), .B_WIDTH(9), .REGISTER_A(1'b1)) u_q_sine_low    (.clk(clk), .a(residual_q), .b(sine_low),    .product(q_sine_low));
+  cpe_multiply #(.A_WIDTH(16), .B_WIDTH(8), .REGISTER_A(1'b1)) u_i_sine_high   (.clk(clk), .a(residual_i), .b(sine_high),   .product(i_sine_high));
+  cpe_multiply #(.A_WIDTH(16), .B_WIDTH(9), .REGISTER_A(1'b1)) u_i_sine_low    (.clk(clk), .a(residual_i), .b(sine_low),    .product(i_sine_low));
+  cpe_multiply #(.A_WIDTH(16), .B_WIDTH(8), .REGISTER_A(1'b1)) u_q_cosine_high (.clk(clk), .a(residual_q), .b(cosine_high), .product(q_cosine_high));
+  cpe_multiply #(.A_WIDTH(16), .B_WIDTH(9), .REGISTER_A(1'b1)) u_q_cosine_low  (.clk(clk), .a(residual_q), .b(cosine_low),  .product(q_cosine_low));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -133,17 +129,33 @@ module cpe_lane #(
   end
 
   // ACCUMULATOR
-  logic signed [27:0] accumulator_i;
-  logic signed [27:0] accumulator_q;
+  // Each accumulator is kept as two 14-bit halves, and the low half's carry enters the high half a cycle
+  // later, so no carry runs across all 28 bits in one cycle. The sum is the high half plus the pending
+  // carry, above the low half.
+  logic [13:0]        low_i;
+  logic [13:0]        low_q;
+  logic [13:0]        high_i;
+  logic [13:0]        high_q;
+  logic               carry_i;
+  logic               carry_q;
+  logic [14:0]        low_sum_i;
+  logic [14:0]        low_sum_q;
   logic               accumulator_last;
 
+  assign low_sum_i = (product_first ? 15'd0 : {1'b0, low_i}) + {1'b0, product_i[13:0]};
+  assign low_sum_q = (product_first ? 15'd0 : {1'b0, low_q}) + {1'b0, product_q[13:0]};
+
   always_ff @(posedge clk) begin
+    low_i   <= low_sum_i[13:0];
+    low_q   <= low_sum_q[13:0];
+    carry_i <= low_sum_i[14];
+    carry_q <= low_sum_q[14];
     if (product_first) begin
-      accumulator_i <= 28'(product_i);
-      accumulator_q <= 28'(product_q);
+      high_i <= 14'(signed'(product_i[16:14]));
+      high_q <= 14'(signed'(product_q[16:14]));
     end else begin
-      accumulator_i <= accumulator_i + 28'(product_i);
-      accumulator_q <= accumulator_q + 28'(product_q);
+      high_i <= high_i + 14'(signed'(product_i[16:14])) + 14'(carry_i);
+      high_q <= high_q + 14'(signed'(product_q[16:14])) + 14'(carry_q);
     end
   end
 
@@ -159,8 +171,8 @@ module cpe_lane #(
   // The capture register frees the accumulators for the next pass and holds until the peak unit reads it.
   always_ff @(posedge clk) begin
     if (accumulator_last) begin
-      capture_i <= 18'(accumulator_i >>> log2_n);
-      capture_q <= 18'(accumulator_q >>> log2_n);
+      capture_i <= 18'(signed'({high_i + 14'(carry_i), low_i}) >>> log2_n);
+      capture_q <= 18'(signed'({high_q + 14'(carry_q), low_q}) >>> log2_n);
     end
   end
 

@@ -94,9 +94,21 @@ module cpe_peak #(
   end
 
   // PASS BASE
-  // Lane l of the current pass tests delay base_delay + l with increment base_increment + l * step.
-  logic [5:0]  base_delay;
-  logic [23:0] base_increment;
+  // Lane l of the current pass tests delay base_delay + l with increment base_increment + l * step. The
+  // step multiples depend on the configuration alone and are registered, and each lane's increment is
+  // registered a cycle after the base moves, well before the winner is chosen.
+  logic [LANES-1:0][23:0] lane_offset;
+  logic [23:0]            pass_step;
+  logic [5:0]             base_delay;
+  logic [23:0]            base_increment;
+  logic [LANES-1:0][23:0] lane_increment;
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_offset[l] <= 24'(l) * cfg_step;
+    end
+    pass_step <= 24'(LANES) * cfg_step;
+  end
 
   always_ff @(posedge clk) begin
     if (capture_valid) begin
@@ -105,36 +117,19 @@ module cpe_peak #(
         base_increment <= cfg_start;
       end else begin
         base_delay     <= base_delay + 6'(LANES);
-        base_increment <= base_increment + 24'(LANES) * cfg_step;
+        base_increment <= base_increment + pass_step;
       end
     end
   end
 
-  // SQUARED MAGNITUDE, FIRST STAGE
-  // A square needs only the diagonal and one copy of each cross term, about half the partial products of
-  // a multiplier. A negative value is squared as its one's complement a, since x^2 = a^2 + 2a + 1. The
-  // rows are summed in two registered halves, the diagonal and cross rows 0 to 7, and rows 8 to 15.
-  function automatic logic [33:0] square_half(input logic [17:0] value, input logic upper);
-    logic [16:0] magnitude;
-    logic [33:0] diagonal;
-    logic [33:0] sum;
-    magnitude = value[16:0] ^ {17{value[17]}};
-    diagonal = '0;
-    for (int i = 0; i < 17; i++) begin
-      diagonal[2 * i] = magnitude[i];
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_increment[l] <= base_increment + lane_offset[l];
     end
-    sum = '0;
-    if (!upper) begin
-      sum = diagonal + {16'd0, magnitude & {17{value[17]}}, value[17]};
-    end
-    for (int i = 0; i < 16; i++) begin
-      if ((i >= 8) == upper) begin
-        sum = sum + ({34{magnitude[i]}} & ((34'(magnitude) >> (i + 1)) << (2 * i + 2)));
-      end
-    end
-    return sum;
-  endfunction
+  end
 
+  // SQUARED MAGNITUDE, FIRST STAGE
+  // Each square is summed in two registered halves, the diagonal with cross rows 0 to 7, and rows 8 to 15.
   logic [LANES-1:0][33:0] square_i_lower;
   logic [LANES-1:0][33:0] square_i_upper;
   logic [LANES-1:0][33:0] square_q_lower;
@@ -143,13 +138,11 @@ module cpe_peak #(
   logic                   square_first;
   logic                   square_last;
 
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < LANES; l++) begin
-      square_i_lower[l] <= square_half(capture_i[l], 1'b0);
-      square_i_upper[l] <= square_half(capture_i[l], 1'b1);
-      square_q_lower[l] <= square_half(capture_q[l], 1'b0);
-      square_q_upper[l] <= square_half(capture_q[l], 1'b1);
-    end
+  for (genvar l = 0; l < LANES; l++) begin : g_square
+    cpe_square #(.UPPER(1'b0)) u_i_lower (.clk(clk), .value(capture_i[l]), .half(square_i_lower[l]));
+    cpe_square #(.UPPER(1'b1)) u_i_upper (.clk(clk), .value(capture_i[l]), .half(square_i_upper[l]));
+    cpe_square #(.UPPER(1'b0)) u_q_lower (.clk(clk), .value(capture_q[l]), .half(square_q_lower[l]));
+    cpe_square #(.UPPER(1'b1)) u_q_upper (.clk(clk), .value(capture_q[l]), .half(square_q_upper[l]));
   end
 
   always_ff @(posedge clk) begin
@@ -222,21 +215,21 @@ module cpe_peak #(
   logic [17:0]        winner_i_next;
   logic [17:0]        winner_q_next;
   logic [5:0]         winner_delay_next;
-  logic [23:0]        winner_offset_next;
+  logic [23:0]        winner_increment_next;
 
   always_comb begin
-    winner_power_next  = '0;
-    winner_i_next      = '0;
-    winner_q_next      = '0;
-    winner_delay_next  = '0;
-    winner_offset_next = '0;
+    winner_power_next     = '0;
+    winner_i_next         = '0;
+    winner_q_next         = '0;
+    winner_delay_next     = '0;
+    winner_increment_next = '0;
     for (int l = 0; l < LANES; l++) begin
       if (lane_wins[l]) begin
-        winner_power_next  = winner_power_next | power[l];
-        winner_i_next      = winner_i_next | capture_i[l];
-        winner_q_next      = winner_q_next | capture_q[l];
-        winner_delay_next  = winner_delay_next | 6'(l);
-        winner_offset_next = winner_offset_next | (24'(l) * cfg_step);
+        winner_power_next     = winner_power_next | power[l];
+        winner_i_next         = winner_i_next | capture_i[l];
+        winner_q_next         = winner_q_next | capture_q[l];
+        winner_delay_next     = winner_delay_next | 6'(l);
+        winner_increment_next = winner_increment_next | lane_increment[l];
       end
     end
   end
@@ -255,7 +248,7 @@ module cpe_peak #(
     winner_i         <= winner_i_next;
     winner_q         <= winner_q_next;
     winner_delay     <= 5'(base_delay + winner_delay_next);
-    winner_increment <= base_increment + winner_offset_next;
+    winner_increment <= winner_increment_next;
   end
 
   always_ff @(posedge clk) begin
@@ -315,11 +308,9 @@ module cpe_peak #(
   assign scale_middle = signed'({1'b0, scale[11:6]});
   assign scale_low = signed'({1'b0, scale[5:0]});
 
-  always_ff @(posedge clk) begin
-    scaled_high   <= scale_operand * scale_high;
-    scaled_middle <= scale_operand * scale_middle;
-    scaled_low    <= scale_operand * scale_low;
-  end
+  cpe_multiply #(.A_WIDTH(18), .B_WIDTH(6)) u_scaled_high   (.clk(clk), .a(scale_operand), .b(scale_high),   .product(scaled_high));
+  cpe_multiply #(.A_WIDTH(18), .B_WIDTH(7)) u_scaled_middle (.clk(clk), .a(scale_operand), .b(scale_middle), .product(scaled_middle));
+  cpe_multiply #(.A_WIDTH(18), .B_WIDTH(7)) u_scaled_low    (.clk(clk), .a(scale_operand), .b(scale_low),    .product(scaled_low));
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -65,6 +65,25 @@ module cpe_replica (
     end
   end
 
+  // OPERAND STAGE
+  // Each multiplier registers its own copy of the amplitude, so the steering vector waits a cycle here.
+  logic signed [15:0] cosine_held;
+  logic signed [15:0] sine_held;
+  logic               operand_valid;
+
+  always_ff @(posedge clk) begin
+    cosine_held <= cosine;
+    sine_held   <= sine;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      operand_valid <= 1'b0;
+    end else begin
+      operand_valid <= steering_valid;
+    end
+  end
+
   // MULTIPLY, FIRST STAGE
   // As in the lanes, the eight 16 by 8 products are registered apart.
   logic signed [7:0]  cosine_high;
@@ -72,36 +91,34 @@ module cpe_replica (
   logic signed [7:0]  sine_high;
   logic signed [8:0]  sine_low;
   logic signed [23:0] i_cosine_high;
-  logic signed [23:0] i_cosine_low;
+  logic signed [24:0] i_cosine_low;
   logic signed [23:0] q_sine_high;
-  logic signed [23:0] q_sine_low;
+  logic signed [24:0] q_sine_low;
   logic signed [23:0] i_sine_high;
-  logic signed [23:0] i_sine_low;
+  logic signed [24:0] i_sine_low;
   logic signed [23:0] q_cosine_high;
-  logic signed [23:0] q_cosine_low;
+  logic signed [24:0] q_cosine_low;
   logic               partial_valid;
 
-  assign cosine_high = cosine[15:8];
-  assign cosine_low = signed'({1'b0, cosine[7:0]});
-  assign sine_high = sine[15:8];
-  assign sine_low = signed'({1'b0, sine[7:0]});
+  assign cosine_high = cosine_held[15:8];
+  assign cosine_low = signed'({1'b0, cosine_held[7:0]});
+  assign sine_high = sine_held[15:8];
+  assign sine_low = signed'({1'b0, sine_held[7:0]});
 
-  always_ff @(posedge clk) begin
-    i_cosine_high <= amplitude_i * cosine_high;
-    i_cosine_low  <= amplitude_i * cosine_low;
-    q_sine_high   <= amplitude_q * sine_high;
-    q_sine_low    <= amplitude_q * sine_low;
-    i_sine_high   <= amplitude_i * sine_high;
-    i_sine_low    <= amplitude_i * sine_low;
-    q_cosine_high <= amplitude_q * cosine_high;
-    q_cosine_low  <= amplitude_q * cosine_low;
-  end
+  cpe_multiply #(.A_WIDTH(16), .B_WIDTH(8), .REGISTER_A(1'b1)) u_i_cosine_high (.clk(clk), .a(amplitude_i), .b(cosine_high), .product(i_cosine_high));
+  cpe_multiply #(.A_WIDTH(16), .B_WIDTH(9), .REGISTER_A(1'b1)) u_i_cosine_low  (.clk(clk), .a(amplitude_i), .b(cosine_low),  .product(i_cosine_low));
+  cpe_multiply #(.A_WIDTH(16), .B_WIDTH(8), .REGISTER_A(1'b1)) u_q_sine_high   (.clk(clk), .a(amplitude_q), .b(sine_high),   .product(q_sine_high));
+  cpe_multiply #(.A_WIDTH(16), .B_WIDTH(9), .REGISTER_A(1'b1)) u_q_sine_low    (.clk(clk), .a(amplitude_q), .b(sine_low),    .product(q_sine_low));
+  cpe_multiply #(.A_WIDTH(16), .B_WIDTH(8), .REGISTER_A(1'b1)) u_i_sine_high   (.clk(clk), .a(amplitude_i), .b(sine_high),   .product(i_sine_high));
+  cpe_multiply #(.A_WIDTH(16), .B_WIDTH(9), .REGISTER_A(1'b1)) u_i_sine_low    (.clk(clk), .a(amplitude_i), .b(sine_low),    .product(i_sine_low));
+  cpe_multiply #(.A_WIDTH(16), .B_WIDTH(8), .REGISTER_A(1'b1)) u_q_cosine_high (.clk(clk), .a(amplitude_q), .b(cosine_high), .product(q_cosine_high));
+  cpe_multiply #(.A_WIDTH(16), .B_WIDTH(9), .REGISTER_A(1'b1)) u_q_cosine_low  (.clk(clk), .a(amplitude_q), .b(cosine_low),  .product(q_cosine_low));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       partial_valid <= 1'b0;
     end else begin
-      partial_valid <= steering_valid;
+      partial_valid <= operand_valid;
     end
   end
 
