@@ -45,7 +45,7 @@ $(FLOW)/synth.v: $(FLOW)/synth.stamp
 	$(ORFS_MAKE) synth
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 	cp $(ORFS_RESULTS)/1_synth.odb $(FLOW)/synth.odb
-	$(PYTHON_EXE) flow/synth_counts.py $(ORFS_WORK)/reports/asap7/pawpaw_cpe/base/synth_stat.txt > $(FLOW)/synth_counts.txt || true
+	$(PYTHON_EXE) flow/synth_counts.py $(ORFS_WORK)/reports/asap7/pawpaw_cpe/base/synth_stat.txt > $(FLOW)/synth_counts.txt
 
 .PHONY: synth
 synth: $(FLOW)/synth.v
@@ -100,7 +100,9 @@ scan_stitch: $(FLOW)/scan_stitch.odb
 place: $(FLOW)/placed.odb
 
 # REPORTS AND CHECKS
-$(FLOW)/placed_report.txt: $(FLOW)/placed.odb flow/report.tcl flow/layout_image.py
+$(FLOW)/report.stamp: $(FLOW)/placed.odb FORCE
+	@flow/stamp.sh $@ $(FLOW)/placed.odb flow/report.tcl flow/layout_image.py $(SETTINGS)
+$(FLOW)/placed_report.txt: $(FLOW)/report.stamp
 	$(call STAGE,report)
 
 .PHONY: report check-floorplan check-floorplan-fails ci-flow early
@@ -123,3 +125,44 @@ ci-flow: $(FLOW)/scan_stitch.odb
 
 early: $(FLOW)/placed.odb
 	signoff run signoff/pawpaw_cpe.toml --early $(FLOW)/placed.odb
+
+# BACK END AND PROJECT CHECKS
+include flow/backend.mk
+include scripts/checks.mk
+
+# TESTS
+# make ci is the repository's test command, which CI runs on every landing.
+SIGNOFF_RUN := signoff run signoff/pawpaw_cpe.toml -j $(THREADS)
+CI_OUT := build/ci
+
+.PHONY: ci model-check function ci-early ci-floorplan ci-checks
+
+model-check:
+	$(PYTHON_EXE) -m model.selftest
+	mkdir -p $(CI_OUT)
+	! $(PYTHON_EXE) -m model.selftest --bad > $(CI_OUT)/model_bad.log 2>&1
+
+function:
+	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
+
+ci-early: $(FLOW)/scan_stitch.odb
+	$(SIGNOFF_RUN) --early $(FLOW)/scan_stitch.odb --out $(CI_OUT)/early
+
+# The floorplan check passes on the stitched design and fails with one stream pin moved.
+ci-floorplan: $(FLOW)/scan_stitch.odb
+	$(OPENROAD) -python -exit scripts/check_floorplan.py -- --global --placed $(FLOW)/scan_stitch.odb
+	! $(OPENROAD) -python -exit scripts/check_floorplan.py -- --global --placed $(FLOW)/scan_stitch.odb --move-pin 's_axis_tdata[5]'
+
+ci-checks: $(FLOW)/scan_stitch.odb
+	$(MAKE) --no-print-directory check-four-state check-scan check-targets check-faults \
+	  CHECK_ODB=$(FLOW)/scan_stitch.odb BENCH_LOGS=$(CI_OUT)/function/bench
+
+ci:
+	mkdir -p $(CI_OUT)
+	$(MAKE) --no-print-directory model-check
+	$(MAKE) --no-print-directory function
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory ci-early
+	$(MAKE) --no-print-directory ci-floorplan
+	$(MAKE) --no-print-directory ci-checks
+	@echo "ci: 7 passed, 0 failed"

@@ -24,8 +24,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# In shift every output, the stream ports too, is held to the 8 fF test load.
 set_load 8 [all_outputs]
-set_load 4 [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
 
 # CORE PORTS, clk
 # The tester drives the resets in step with the clocks during shift.
