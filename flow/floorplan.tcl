@@ -78,13 +78,11 @@ set pair_width [expr {2 * $ram_width + $channel}]
 set gap [expr {($core_x1 - $core_x0 - 4 * $pair_width) / 4.0}]
 set ram_y [expr {$core_y1 - $ram_height}]
 set pair_x [expr {$core_x0 + $gap / 2.0}]
-set channels {}
 foreach {west east} $row {
   set x [expr {round($pair_x / $site_width) * $site_width}]
   place_macro -macro_name [$west getName] -location [list $x $ram_y] -orientation MY -exact
   set east_x [expr {$x + $ram_width + $channel}]
   place_macro -macro_name [$east getName] -location [list $east_x $ram_y] -orientation R0 -exact
-  lappend channels [list [expr {$x + $ram_width}] $east_x]
   set pair_x [expr {$pair_x + $pair_width + $gap}]
 }
 foreach inst $macros {
@@ -94,8 +92,8 @@ foreach inst $macros {
 # KEEP-OUTS
 # Rows stop short of every SRAM by the halo, and a hard blockage covers the
 # same band so that no repair buffer lands against a macro edge. The pin
-# channels get a partial blockage to leave room for capture banks, hold
-# buffers and the wires that leave the channel southwards.
+# channels stay open: the detailed placer takes a partial blockage as a full
+# one and pushed the cells that global placement had put there far away.
 set halo 1.08
 cut_rows -halo_width_x $halo -halo_width_y $halo
 foreach inst $macros {
@@ -105,10 +103,6 @@ foreach inst $macros {
   set x1 [expr {[$box xMax] / double($dbu) + $halo}]
   set y1 [expr {[$box yMax] / double($dbu)}]
   create_blockage -region [list $x0 $y0 $x1 $y1]
-}
-foreach span $channels {
-  lassign $span x0 x1
-  create_blockage -region [list [expr {$x0 + $halo}] $ram_y [expr {$x1 - $halo}] $core_y1] -max_density 50
 }
 
 # PINS
