@@ -130,6 +130,32 @@ for {set chain 0} {$chain < 8} {incr chain} {
   lset chains $chain $entries
 }
 
+# The RTL ties each scan output low, and synthesis drives the port through a
+# buffer from one shared tie cell. Once the port moves to its chain, the old
+# net keeps its driver and would be written out under the port's name, so the
+# buffers, the tie cell and their nets are removed as they lose their loads.
+proc remove_tie_driver {net} {
+  if {[llength [$net getBTerms]] > 0} return
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} return
+  }
+  set driver [driver_of $net]
+  set source ""
+  if {$driver ne ""} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|TIE)} $master]} return
+    if {[string match BUF* $master]} {
+      set source [[$inst findITerm A] getNet]
+    }
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+  if {$source ne "" && $source ne "NULL"} {
+    remove_tie_driver $source
+  }
+}
+
 set chain 0
 foreach entries $chains {
   lassign [port_net "scan_in\[$chain\]"] in_bterm previous
@@ -147,15 +173,7 @@ foreach entries $chains {
   $out_bterm disconnect
   $out_bterm connect $previous
   if {$tied ne "NULL"} {
-    foreach iterm [$tied getITerms] {
-      set inst [$iterm getInst]
-      if {[string match TIE* [[$inst getMaster] getName]] && [llength [$tied getITerms]] == 1} {
-        odb::dbInst_destroy $inst
-      }
-    }
-    if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
-      odb::dbNet_destroy $tied
-    }
+    remove_tie_driver $tied
   }
   puts "SCAN chain $chain: [llength $entries] flops, [lindex $entries 0 0] to [lindex $entries end 0]"
   incr chain

@@ -1,0 +1,19 @@
+Runs
+====
+
+Every run is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner for hold, with 5% OCV, 27 ps setup and 8 ps
+hold uncertainty, and eight threads. Slack is in ps. Before the clock tree, clocks are ideal and parasitics are placement
+estimates. Area is standard-cell area without the SRAMs (11,236 um2).
+
+=========== ======== ============== ========== ========= ========== ======== ====== ============ =======================
+run         RTL      stage reached  WNS        TNS       hold WNS   overflow DRC    cells        std area (um2)
+=========== ======== ============== ========== ========= ========== ======== ====== ============ =======================
+synth-1     58b7c9c  synthesis      -158.7     -13,516   n/a        n/a      n/a    92,917       10,715
+place-1     58b7c9c  placement      -121.3     -12,466   -9.1       n/a      n/a    106,052      12,518
+route-1     58b7c9c  global route   -138.8     -23,399   -2.3       0        n/a    109,957      12,960
+synth-2     204a9b0  synthesis      +64.0      0         n/a        n/a      n/a    107,499      12,418
+place-2     204a9b0  placement      0.0        0         -9.1       n/a      n/a    108,330      13,266
+=========== ======== ============== ========== ========= ========== ======== ====== ============ =======================
+
+Records: ``synth-place-1.rst`` (the first full-size netlist and why it missed), ``place-2.rst`` (the products split into
+their own modules). ``placed.png`` is the place-2 layout, drawn by ``flow/report.tcl`` and ``flow/layout_image.py``.
