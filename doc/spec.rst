@@ -278,6 +278,31 @@ Sizing
 ------
 
 ``LANES`` is 3 to 5. It is set to bring the synthesised cell count nearest 50,000 while three sweeps still fit in a slot.
+Three lanes need about 587,500 cycles for a slot of three sweeps, over the 552,960 of a slot, so three sweeps need at least
+four lanes. Every count of four or more lanes lies above 50,000 cells, so ``LANES`` is 4.
+
+The first synthesis at four lanes gave 92,917 cells (run synth-1), and the timing fix that put each product in its own module
+raised it to 107,499 (run synth-2). After placement and repair (run place-2) the units hold:
+
+===================================== ========
+unit                                  cells
+===================================== ========
+four lanes, with their sine tables    51,036
+peak unit, with 16 squarer halves     25,550
+replica generator                     13,083
+CORDIC and detection                  4,114
+SRAM wrappers and capture banks       4,178
+residual former                       2,962
+input and output streams              3,820
+ring node and handshake               1,654
+sequencer                             1,000
+top-level buffers                     913
+**total**                             108,330
+===================================== ========
+
+The count is about twice the plan's estimate. The squarers alone take about 15,000 cells, against the 8,000 that the plan gave
+the peak unit, sequencer and CORDIC together, and keeping each product in a module of its own stops synthesis from sharing
+logic across products. The outline follows the synthesised area, so the 53% starting utilisation holds.
 
 Kit update
 ----------
