@@ -213,6 +213,21 @@ def clock_port(net, memo):
     return memo[name]
 
 
+def follow(net):
+    """Nets reached from net through repair and port buffers, net first."""
+    reached = [net]
+    index = 0
+    while index < len(reached):
+        for iterm in reached[index].getITerms():
+            inst = iterm.getInst()
+            if iterm.isInputSignal() and re.match(r"(BUF|HB)", inst.getMaster().getName()):
+                output = inst.findITerm("Y")
+                if output is not None and output.getNet() is not None and output.getNet() not in reached:
+                    reached.append(output.getNet())
+        index += 1
+    return reached
+
+
 def check_chains(check, block):
     memo = {}
     flops = {inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")}
@@ -224,16 +239,16 @@ def check_chains(check, block):
         if bterm is None or out is None:
             check.expect(False, f"scan ports of chain {chain} are missing")
             continue
-        net = bterm.getNet()
+        nets = follow(bterm.getNet())
         length = 0
         clocks = set()
-        while net is not None:
-            loads = [iterm for iterm in net.getITerms()
+        while True:
+            loads = [iterm for net in nets for iterm in net.getITerms()
                      if iterm.getMTerm().getName() == "SI" and iterm.getInst().getName() in flops]
             if not loads:
                 break
             if len(loads) > 1:
-                check.expect(False, f"chain {chain} forks at net {net.getName()}")
+                check.expect(False, f"chain {chain} forks at net {nets[0].getName()}")
                 break
             inst = loads[0].getInst()
             if inst.getName() in stitched:
@@ -242,9 +257,11 @@ def check_chains(check, block):
             stitched.add(inst.getName())
             clocks.add(clock_port(inst.findITerm("CLK").getNet(), memo))
             length += 1
-            net = inst.findITerm("QN").getNet()
+            output = inst.findITerm("QN").getNet()
+            nets = follow(output) if output is not None else []
         check.expect(length > 0, f"chain {chain} is not stitched")
-        check.expect(net is not None and out.getNet() is not None and net.getName() == out.getNet().getName(),
+        ends = {net.getName() for net in nets}
+        check.expect(out.getNet() is not None and out.getNet().getName() in ends,
                      f"chain {chain} does not end at scan_out[{chain}]")
         check.expect(clocks == {clock}, f"chain {chain} has clocks {sorted(clocks)}, wanted {clock}")
         print(f"chain {chain}: {length} flops on {','.join(sorted(clocks))}")
