@@ -9,7 +9,7 @@ the slow corner, with eight 256x128 SRAMs.
 
 ![Placed layout of pawpaw_cpe, run place-2: eight SRAMs along the north edge, lanes and peak unit below](runs/placed.png)
 
-The picture is the placed design of run place-2 (255.96 by 170.64 um), coloured by unit.
+The picture is the placed design of run place-2 (265.68 by 177.12 um), coloured by unit.
 
 ## Targets and results
 
@@ -25,7 +25,7 @@ those of `runs/runs.rst`; "bench" is `signoff run --only design,bench` and "CI" 
 | update loop, last subcarrier into the lanes to first replica word | 24 cycles | 20 cycles (assertion bound 24 passes in every run) | bench |
 | standard cells | about 50,000 (estimate); 100,000 planned in the limits | 107,499 synthesised, 108,330 placed | synth-2, place-2 |
 | SLVT share | 25% | 0.4% | place-2 |
-| outline and starting utilisation | 3:2 at 53% | 255.96 x 170.64 um, 53.0% at floorplan (54.4% placed) | place-2 |
+| outline and starting utilisation | 3:2 at 53% | 265.68 x 177.12 um, 53.0% at floorplan (54.4% placed) | place-2 |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | CI |
 | coverage | 90% of lines and branches | passes | CI |
 | static IR drop | 3% per rail | not measured | none |
