@@ -265,8 +265,8 @@ the lanes under the replica SRAMs, ``cpe_cordic`` and ``cpe_stream_out`` in the 
 ``cpe_stream_in`` in the south-west by the input pins, and the ring, the CDC and the reset synchronisers at the west edge.
 
 The trial figures give about 8,000 um2 of standard cells and 11,240 um2 of SRAM, so a core of about 36,000 um2, or 232 by
-155 um. The synthesis of run synth-2 gives 12,418 um2 of standard cells and 11,236 um2 of SRAM, and with the scan flops counted in the floorplan script sets a
-die of 265.68 by 177.12 um, a core of 45,051 um2 at 53.0%. The outline is fixed at RTL freeze, which has not been declared yet.
+155 um. The synthesised netlist of run synth-2 measures 23,882 um2 by the cells' and SRAMs' LEF outlines, so the floorplan
+script sets a die of 265.68 by 177.12 um, a core of 45,051 um2 at 53.0%. The outline is fixed at RTL freeze, which has not been declared yet.
 
 Power grid
 ----------
