@@ -58,11 +58,16 @@ proc record_stage {stage {overflow -} {drc -}} {
     lappend lines "| stage | setup WNS | setup TNS | hold WNS | hold TNS | overflow | router DRC | cells | cell area (um2) | SLVT (%) |"
     lappend lines "| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |"
   }
-  set kept {}
-  foreach line $lines {
-    if {![string match "| $stage |*" $line]} { lappend kept $line }
+  # Rows stay in the table, and any notes below it are kept.
+  set header [lsearch -glob $lines "| stage |*"]
+  set end [expr {$header + 2}]
+  while {$end < [llength $lines] && [string match "|*" [lindex $lines $end]]} { incr end }
+  set rows {}
+  foreach line [lrange $lines [expr {$header + 2}] [expr {$end - 1}]] {
+    if {![string match "| $stage |*" $line]} { lappend rows $line }
   }
-  lappend kept $row
+  lappend rows $row
+  set kept [concat [lrange $lines 0 [expr {$header + 1}]] $rows [lrange $lines $end end]]
   set file [open $notes.tmp w]
   puts $file [join $kept \n]
   close $file

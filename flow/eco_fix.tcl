@@ -64,7 +64,7 @@ dict for {name net} $nets {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
-detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+detailed_route -output_drc $build_dir/eco_drc.rpt \
   -droute_end_iter 64 -verbose 1
 if {![design_is_routed -verbose]} {
   error "nets remain unrouted"

@@ -41,7 +41,7 @@ save_design global_route
 # DETAILED ROUTE
 set drc_report $build_dir/route_drc.rpt
 detailed_route -output_drc $drc_report -output_maze $build_dir/route_maze.log \
-  -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 -verbose 1
+  -droute_end_iter 64 -verbose 1
 if {![design_is_routed -verbose]} {
   error "nets remain unrouted"
 }

@@ -1,8 +1,3 @@
-"""Floorplan and scan targets of the placed block.
-
-Run as: openroad -python -exit scripts/check_floorplan.py -- [options]
-"""
-
 import argparse
 import re
 import sys
