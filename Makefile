@@ -130,6 +130,14 @@ early: $(FLOW)/placed.odb
 include flow/backend.mk
 include scripts/checks.mk
 
+# SIGN-OFF
+# Every stage to GDS and the hand-off views, then the whole sign-off run and
+# the project's own checks, which read that run's bench logs.
+.PHONY: signoff
+signoff: $(FLOW)/final.gds views
+	signoff run signoff/pawpaw_cpe.toml -j $(THREADS) --out build/signoff/pawpaw_cpe
+	$(MAKE) --no-print-directory check-four-state check-scan check-targets check-faults
+
 # TESTS
 # make ci is the repository's test command, which CI runs on every landing.
 SIGNOFF_RUN := signoff run signoff/pawpaw_cpe.toml -j $(THREADS)

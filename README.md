@@ -63,8 +63,9 @@ ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KL
 | --- | --- |
 | `make ci` | the test command: model self-check, `signoff run --only lock,design,bench,coverage,mutants`, synthesis through global placement with constraint and floorplan checks, `signoff run --early` |
 | `make place` | synthesis, floorplan, power grid, taps, scan swap, global placement, chain stitch, detailed placement |
-| `make signoff` | every stage to GDS, the hand-off views and the whole `signoff run` with the project's own checks |
+| `make signoff` | every stage to GDS, the hand-off views and the whole `signoff run` with the project's own checks (not yet run through) |
 | `python3 -m model.gen_vectors` | rewrites the bench's vectors in `tests/cases/` from the reference model |
 
+`make ci` took 45 minutes on this machine, most of it in the timing-driven global placement, against an aim of 20.
 `build/` holds every generated file and is not committed. Documents: `doc/spec.rst` (the specification, with floorplan and
 clocking), `doc/interface.rst` (ports, streams, register ring, resets), `doc/design_review.rst`, and the run records in `runs/`.
