@@ -10,10 +10,11 @@ run         RTL      stage reached  WNS        TNS       hold WNS   overflow DRC
 =========== ======== ============== ========== ========= ========== ======== ====== ============ =======================
 synth-1     58b7c9c  synthesis      -158.7     -13,516   n/a        n/a      n/a    92,917       10,715
 place-1     58b7c9c  placement      -121.3     -12,466   -9.1       n/a      n/a    106,052      12,518
-route-1     58b7c9c  global route   -138.8     -23,399   -2.3       0        n/a    109,957      12,960
+route-1     58b7c9c  global route   -120.3     -16,464   +2.7       0        n/a    110,404      13,048
 synth-2     204a9b0  synthesis      +64.0      0         n/a        n/a      n/a    107,499      12,418
 place-2     204a9b0  placement      0.0        0         -9.1       n/a      n/a    108,330      13,266
 =========== ======== ============== ========== ========= ========== ======== ====== ============ =======================
 
-Records: ``synth-place-1.rst`` (the first full-size netlist and why it missed), ``place-2.rst`` (the products split into
+Records: ``synth-place-1.rst`` (the first full-size netlist and why it missed), ``route-1.rst`` (clock tree and
+global route of place-1), ``place-2.rst`` (the products split into
 their own modules). ``placed.png`` is the place-2 layout, drawn by ``flow/report.tcl`` and ``flow/layout_image.py``.

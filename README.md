@@ -46,7 +46,7 @@ Closed:
 
 Open:
 - clock tree, routing, GDS, hand-off views and the whole `signoff run` on the current RTL. The back-end stages exist and were
-  run to global route on the older place-1 database only (no overflow, setup -138.8 ps there);
+  run to global route on the older place-1 database only (no overflow, setup -120.3 ps there after repair, run route-1);
 - `signoff run --only structure` on the place-2 stitched database reported the eight `scan_out` nets with two drivers,
   because the chain stitch left the synthesised tie-low buffers on the old nets. The stitch now removes them (tried on a copy
   of that database, nine cells removed); the structure check has not been rerun through the flow since;
