@@ -28,6 +28,8 @@ global route        -138.2    -23,011    -0.7      0
 global route repair -120.3    -16,464    +2.7      0
 =================== ========= ========== ========= ==========
 
-Detailed routing was tried on an earlier copy of this database only: iteration 0 took 19 min 46 s on six threads, peaked at
-29 GB and left 19,787 markers, and the run was not taken further. The first try of the routing stage stopped at once on
-DRT-0509 (a deprecated ``-bottom_routing_layer`` option), since removed. No detailed route, GDS or sign-off run exists yet.
+Detailed routing was first tried on an earlier copy of this database: iteration 0 took 19 min 46 s on six threads, peaked at
+29 GB and left 19,787 markers. The first try of the routing stage on this one stopped at once on DRT-0509 (a deprecated
+``-bottom_routing_layer`` option), since removed. The second try left 19,445 markers after iteration 0 and 2,112 after
+iteration 1, at 31 GB, and was still running when this record was written, so no routed database, GDS or sign-off run
+exists yet. Only one detailed route of this size fits in the machine's 47 GB at a time.

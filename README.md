@@ -40,16 +40,14 @@ Closed:
   passes on the RTL (`signoff run --only lock,design,bench,coverage,mutants` passes);
 - synthesis, floorplan, power grid, taps, scan swap, global placement, chain stitching and detailed placement, with the placed
   design meeting setup at the slow corner (run place-2);
-- `signoff run --early` on the placed database passes lock, placement, exceptions, constrained and sdc;
+- `signoff run --early` on the placed database passes lock, placement, exceptions, constrained and sdc, and
+  `signoff run --only structure,crossings` passes on the stitched database of `make ci`;
 - the project's own checks (scan shift through all eight chains, four-state reset check, SLVT share, utilisation and cycle
   targets), each seen failing on its bad input.
 
 Open:
 - clock tree, routing, GDS, hand-off views and the whole `signoff run` on the current RTL. The back-end stages exist and were
   run to global route on the older place-1 database only (no overflow, setup -120.3 ps there after repair, run route-1);
-- `signoff run --only structure` on the place-2 stitched database reported the eight `scan_out` nets with two drivers,
-  because the chain stitch left the synthesised tie-low buffers on the old nets. The stitch now removes them (tried on a copy
-  of that database, nine cells removed); the structure check has not been rerun through the flow since;
 - the cell count is about twice the 50,000 estimate (each product and squarer now sits in its own module, and the squarers
   take 15,000 cells); `LANES` stays at 4, the smallest count at which three sweeps fit in a slot;
 - no setup margin at placement, against the 30 ps kept for the kit update; IR drop is not yet measured.
