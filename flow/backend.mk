@@ -1,5 +1,5 @@
 # BACK END
-# Clock tree, routing, fix-up, finishing and hand-off views, each stage on
+# Clock tree, global and detailed routing, fix-up, finishing and hand-off views, each stage on
 # six threads with a content stamp like the placement stages.
 BE_THREADS := 6
 BE_SETTINGS := $(SETTINGS) constraints/shift.sdc flow/backend.tcl
@@ -11,9 +11,14 @@ $(FLOW)/cts.stamp: $(FLOW)/placed.odb FORCE
 $(FLOW)/cts.odb: $(FLOW)/cts.stamp
 	$(call BE_STAGE,cts)
 
-$(FLOW)/route.stamp: $(FLOW)/cts.odb FORCE
-	@flow/stamp.sh $@ $(FLOW)/cts.odb flow/route.tcl $(BE_SETTINGS)
-$(FLOW)/route.odb: $(FLOW)/route.stamp
+$(FLOW)/global_route.stamp: $(FLOW)/cts.odb FORCE
+	@flow/stamp.sh $@ $(FLOW)/cts.odb flow/global_route.tcl $(BE_SETTINGS)
+$(FLOW)/global_route.odb: $(FLOW)/global_route.stamp
+	$(call BE_STAGE,global_route)
+
+$(FLOW)/route.stamp: $(FLOW)/global_route.odb FORCE
+	@flow/stamp.sh $@ $(FLOW)/global_route.odb flow/route.tcl $(BE_SETTINGS)
+$(FLOW)/route.odb $(FLOW)/route.spef &: $(FLOW)/route.stamp
 	$(call BE_STAGE,route)
 
 $(FLOW)/route_eco.stamp: $(FLOW)/route.odb FORCE
@@ -35,8 +40,9 @@ $(FLOW)/views/pawpaw_cpe.lef: $(FLOW)/views.stamp
 	$(foreach corner,$(VIEW_CORNERS),FLOW_BUILD=$(CURDIR)/$(FLOW) VIEW_CORNER=$(corner) $(OPENROAD) -exit -no_init \
 	  -threads $(BE_THREADS) -log $(FLOW)/logs/views_$(corner).log flow/views.tcl &&) true
 
-.PHONY: cts route eco_fix finish views
+.PHONY: cts global_route route eco_fix finish views
 cts: $(FLOW)/cts.odb
+global_route: $(FLOW)/global_route.odb
 route: $(FLOW)/route.odb
 eco_fix: $(FLOW)/route_eco.odb
 finish: $(FLOW)/final.gds

@@ -41,6 +41,12 @@ output_ns = [0.0, 0.36]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 8
 
+# Power from the workload run; each SRAM is counted at 3 mW while active.
+[power]
+mode = "func"
+workload = "test=workload"
+macro_mw.fakeram_256x128 = 3.0
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]

@@ -238,8 +238,12 @@ module tb_pawpaw_cpe;
     m_axis_tready = !output_hold && $urandom_range(99) >= output_stall_percent;
   end
 
+  // Outputs are judged only once the first core reset has acted, since a netlist starts from any state.
+  bit core_started = 0;
+  bit ring_started = 0;
+
   always @(posedge clk) begin
-    if (m_axis_tvalid && m_axis_tready) begin
+    if (core_started && m_axis_tvalid && m_axis_tready) begin
       received.push_back({m_axis_tlast, m_axis_tdata});
       received_cycle.push_back(cycle);
     end
@@ -265,6 +269,7 @@ module tb_pawpaw_cpe;
     end
 
     // A reset needs two synchroniser edges, a local reset register and an output register to show.
+    if (!rst_n && core_low >= 6) core_started = 1;
     if (!rst_n && core_low >= 6) begin
       if (s_axis_tready) fail("s_axis_tready high during core reset");
       if (m_axis_tvalid) fail("m_axis_tvalid high during core reset");
@@ -274,8 +279,10 @@ module tb_pawpaw_cpe;
     if (rst_n && core_since_release == 9 && core_last_length >= CORE_RESET_CYCLES && !ready_seen)
       fail("s_axis_tready not high within 8 cycles of the core reset");
 
-    if (!m_axis_tvalid && (m_axis_tdata != 0 || m_axis_tlast)) fail("m_axis_tdata or tlast nonzero while tvalid low");
-    if (m_axis_tvalid && m_axis_tdata[63:59] != 0) fail("reserved output bits set");
+    if (core_started && (rst_n || core_low >= 6)) begin
+      if (!m_axis_tvalid && (m_axis_tdata != 0 || m_axis_tlast)) fail("m_axis_tdata or tlast nonzero while tvalid low");
+      if (m_axis_tvalid && m_axis_tdata[63:59] != 0) fail("reserved output bits set");
+    end
 
     if (output_stalled && rst_n && core_since_release > 8) begin
       if (!m_axis_tvalid || {m_axis_tlast, m_axis_tdata} != output_held)
@@ -469,8 +476,10 @@ module tb_pawpaw_cpe;
     bit care;
     if (!ring_rst_n) ring_low++;
     else ring_low = 0;
+    if (!ring_rst_n && ring_low >= 4) ring_started = 1;
     if (!ring_rst_n && ring_low >= 4 && ring_out_valid) fail("ring_out_valid high during ring reset");
-    if (!ring_out_valid && ring_out_data != 0) fail("ring_out_data nonzero while ring_out_valid low");
+    if (ring_started && (ring_rst_n || ring_low >= 4) && !ring_out_valid && ring_out_data != 0)
+      fail("ring_out_data nonzero while ring_out_valid low");
 
     if (ring_check && ring_forward_check) begin
       if (ring_out_valid != ref_expect_valid)
