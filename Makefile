@@ -129,6 +129,10 @@ early: $(FLOW)/placed.odb
 # BACK END AND PROJECT CHECKS
 include flow/backend.mk
 include scripts/checks.mk
+include scripts/clock.mk
+
+# Skew and insertion bounds of the clock tree, from the specification's clock section.
+CLOCK_BOUNDS := --max-skew-ps clk=150 --max-insertion-ps clk=500 --max-skew-ps ring_clk=50 --max-insertion-ps ring_clk=300
 
 # SIGN-OFF
 # Every stage to GDS and the hand-off views, then the whole sign-off run and
@@ -136,7 +140,7 @@ include scripts/checks.mk
 .PHONY: signoff
 signoff: $(FLOW)/final.gds views
 	signoff run signoff/pawpaw_cpe.toml -j $(THREADS) --out build/signoff/pawpaw_cpe
-	$(MAKE) --no-print-directory check-four-state check-scan check-targets check-faults
+	$(MAKE) --no-print-directory check-four-state check-scan check-targets check-clock check-faults check-clock-fault
 
 # TESTS
 # make ci is the repository's test command, which CI runs on every landing.

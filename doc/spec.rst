@@ -229,6 +229,10 @@ one tree from the west edge, and the SRAM clock pins hang on the register tree, 
 gates behind ``cpe_clock_gate`` switch each lane, the replica generator, the CORDIC and the output stage. Their test enable is
 ``scan_en``.
 
+The tree is measured over every register clock pin and every SRAM clock pin, gated branches included, at the slow corner.
+We hold ``clk`` to 150 ps of skew and 500 ps of insertion delay, and ``ring_clk`` to 50 ps and 300 ps. At 150 ps, a path from the
+latest branch to the earliest loses at most a sixth of the ``clk`` period to skew.
+
 Resets
 ------
 
@@ -266,7 +270,25 @@ the lanes under the replica SRAMs, ``cpe_cordic`` and ``cpe_stream_out`` in the 
 
 The trial figures give about 8,000 um2 of standard cells and 11,240 um2 of SRAM, so a core of about 36,000 um2, or 232 by
 155 um. The synthesised netlist of run synth-2 measures 23,882 um2 by the cells' and SRAMs' LEF outlines, so the floorplan
-script sets a die of 265.68 by 177.12 um, a core of 45,051 um2 at 53.0%. The outline is fixed at RTL freeze, which has not been declared yet.
+script sets a die of 265.68 by 177.12 um, a core of 45,051 um2 at 53.0%.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 204a9b0 (``rtl/`` as of that commit). Its synthesis (run synth-2) gives the figures below, and
+the outline stays fixed from here on, through routing and any later ECO.
+
+======================================== ================================
+Item                                     Value
+======================================== ================================
+Standard cells after synthesis           107,499
+Standard-cell area (LEF outlines)        12,646 um2
+SRAM area (eight fakeram_256x128)        11,236 um2
+Outline                                  3:2 at 53% starting utilisation
+Die width and height                     265.68 by 177.12 um
+Die area (die_area_um2)                  47,057.2
+Core area                                45,051 um2
+======================================== ================================
 
 Power grid
 ----------
