@@ -22,7 +22,7 @@ $(FLOW)/route.odb $(FLOW)/route.spef &: $(FLOW)/route.stamp
 	$(call BE_STAGE,route)
 
 $(FLOW)/route_eco.stamp: $(FLOW)/route.odb FORCE
-	@flow/stamp.sh $@ $(FLOW)/route.odb $(FLOW)/route.spef flow/eco_fix.tcl $(BE_SETTINGS)
+	@flow/stamp.sh $@ $(FLOW)/route.odb $(FLOW)/route.spef flow/eco_fix.tcl flow/port_clocks.tcl $(BE_SETTINGS)
 $(FLOW)/route_eco.odb: $(FLOW)/route_eco.stamp
 	$(call BE_STAGE,eco_fix)
 
@@ -30,6 +30,12 @@ $(FLOW)/final.stamp: $(FLOW)/route_eco.odb FORCE
 	@flow/stamp.sh $@ $(FLOW)/route_eco.odb flow/finish.tcl flow/route_image.py $(BE_SETTINGS)
 $(FLOW)/final.odb $(FLOW)/final.def $(FLOW)/final.gds &: $(FLOW)/final.stamp
 	$(call BE_STAGE,finish)
+
+# The routed database finished without the ECO stage, for when that stage
+# cannot complete. It writes the same final files.
+.PHONY: finish-routed
+finish-routed: $(FLOW)/route.odb
+	export FINISH_SOURCE=route && $(call BE_STAGE,finish)
 
 # One session a corner, so that each Liberty view holds only its own corner.
 VIEW_CORNERS := slow fast

@@ -12,7 +12,14 @@ record_stage eco_start 0
 set setup_wns [sta::worst_slack -max -scene slow]
 set hold_wns [sta::worst_slack -min -scene fast]
 puts [format "ECO start: setup %.1f ps, hold %.1f ps" $setup_wns $hold_wns]
-if {$setup_wns >= 0 && $hold_wns >= 0} {
+
+# PORT REGISTERS
+# The router tracks only edits made after the incremental start.
+global_route -start_incremental
+source $flow_dir/port_clocks.tcl
+set clock_nets [align_port_clocks]
+puts "ECO [llength $clock_nets] clock nets changed for port registers"
+if {$setup_wns >= 0 && $hold_wns >= 0 && ![llength $clock_nets]} {
   puts "ECO no violation, routed database kept"
   save_design route_eco
   return
@@ -23,7 +30,6 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-global_route -start_incremental
 repair_timing -setup -repair_tns 100 -max_passes 4
 repair_timing -hold -hold_margin 5
 
@@ -52,6 +58,9 @@ puts "ECO [llength $changed] cells added or resized"
 # The old wires of every net on a changed cell are removed, so that neither
 # router keeps a wire that ends at a pin which has moved.
 set nets {}
+foreach net $clock_nets {
+  dict set nets [$net getName] $net
+}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -59,13 +68,70 @@ foreach inst $changed {
     dict set nets [$net getName] $net
   }
 }
+
+# The router's pin access counts a neighbour's own old wires as blockage, and
+# a pin next to a new cell can then be left without an access point
+# (DRT-1231). Nets of the cells within 2 um of a changed cell are therefore
+# routed afresh too.
+set dbu [$block getDbUnitsPerMicron]
+set bin [expr {5 * $dbu}]
+set grid {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  lassign [$inst getLocation] x y
+  dict lappend grid [expr {$x / $bin}],[expr {$y / $bin}] $inst
+}
+set reach [expr {2 * $dbu}]
+foreach inst $changed {
+  set box [$inst getBBox]
+  set left [expr {[$box xMin] - $reach}]
+  set right [expr {[$box xMax] + $reach}]
+  set bottom [expr {[$box yMin] - $reach}]
+  set top [expr {[$box yMax] + $reach}]
+  for {set i [expr {$left / $bin - 1}]} {$i <= $right / $bin} {incr i} {
+    for {set j [expr {$bottom / $bin - 1}]} {$j <= $top / $bin} {incr j} {
+      if {![dict exists $grid $i,$j]} continue
+      foreach neighbour [dict get $grid $i,$j] {
+        set other [$neighbour getBBox]
+        if {[$other xMax] < $left || [$other xMin] > $right || [$other yMax] < $bottom || [$other yMin] > $top} continue
+        foreach iterm [$neighbour getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net isSpecial]} continue
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+  }
+}
+puts "ECO [dict size $nets] nets routed afresh"
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
-detailed_route -output_drc $build_dir/eco_drc.rpt \
-  -droute_end_iter 64 -verbose 1
+
+# A pin that still has no access point has its net's wire removed as well,
+# and the router runs again, at most three times. The error reaches the
+# script as its bare code, so the pin is read from the stage's log.
+proc missing_access_pin {log} {
+  if {![file readable $log]} { return "" }
+  set file [open $log]
+  set found [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
+  close $file
+  return [lindex $found end]
+}
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} break
+  set pin_name [missing_access_pin $build_dir/logs/eco_fix.log]
+  if {$attempt > 3 || $message ne "DRT-1231" || $pin_name eq ""} {
+    error $message
+  }
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL"} { error $message }
+  puts "ECO attempt $attempt: no access point at $pin_name, its net is routed afresh"
+  set wire [[$iterm getNet] getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
 if {![design_is_routed -verbose]} {
   error "nets remain unrouted"
 }

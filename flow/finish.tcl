@@ -1,6 +1,8 @@
 source [file dirname [info script]]/backend.tcl
 set ::clock_tree_built 1
-load_design $build_dir/route_eco.odb
+# FINISH_SOURCE=route finishes the routed database without the ECO stage.
+set source [expr {[info exists ::env(FINISH_SOURCE)] ? $::env(FINISH_SOURCE) : "route_eco"}]
+load_design $build_dir/$source.odb
 set_clock_wire_rc
 set block [ord::get_db_block]
 
