@@ -41,10 +41,17 @@ finish-routed: $(FLOW)/route.odb
 VIEW_CORNERS := slow fast
 $(FLOW)/views.stamp: $(FLOW)/final.odb FORCE
 	@flow/stamp.sh $@ $(FLOW)/final.odb flow/views.tcl constraints/func.sdc
+WRITE_VIEWS = mkdir -p $(FLOW)/logs && \
+  $(foreach corner,$(VIEW_CORNERS),FLOW_BUILD=$(CURDIR)/$(FLOW) VIEW_CORNER=$(corner) $(OPENROAD) -exit -no_init \
+  -threads $(BE_THREADS) -log $(FLOW)/logs/views_$(corner).log flow/views.tcl &&) true
 $(FLOW)/views/pawpaw_cpe.lef: $(FLOW)/views.stamp
-	mkdir -p $(FLOW)/logs
-	$(foreach corner,$(VIEW_CORNERS),FLOW_BUILD=$(CURDIR)/$(FLOW) VIEW_CORNER=$(corner) $(OPENROAD) -exit -no_init \
-	  -threads $(BE_THREADS) -log $(FLOW)/logs/views_$(corner).log flow/views.tcl &&) true
+	$(WRITE_VIEWS)
+
+# Views of the final database as it stands, after make finish-routed.
+.PHONY: views-final
+views-final:
+	test -f $(FLOW)/final.odb
+	$(WRITE_VIEWS)
 
 .PHONY: cts global_route route eco_fix finish views
 cts: $(FLOW)/cts.odb

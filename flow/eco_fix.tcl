@@ -33,6 +33,12 @@ foreach inst [$block getInsts] {
 repair_timing -setup -repair_tns 100 -max_passes 4
 repair_timing -hold -hold_margin 5
 
+# Shift paths are held off in the functional mode, so their hold is repaired
+# against the shift constraints too, as in the clock-tree stage.
+source $project_root/constraints/shift.sdc
+repair_timing -hold -hold_margin 5
+source $project_root/constraints/$sdc_mode.sdc
+
 # LEGALISATION
 # Cells that kept their master and place are locked, so only new and resized
 # cells move.

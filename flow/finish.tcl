@@ -7,11 +7,16 @@ set_clock_wire_rc
 set block [ord::get_db_block]
 
 # FILL
-# Decaps take every gap they fit and plain fillers close the rest. Decaps
-# carry M1 shapes, so the router's checker runs before and after them, and
-# plain fillers replace them if they add a marker.
-set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-set decaps {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L}
+# Decaps take every gap they fit and plain fillers close the rest, in the Vt
+# of the neighbouring cells, since the filler placer keeps implants apart.
+# Decaps carry M1 shapes, so the router's checker runs after them (the routed
+# stage left no marker), and plain fillers replace them if they add one.
+set fillers {}
+set decaps {}
+foreach vt {L SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+  foreach size {10 6 4 2 1} { lappend decaps DECAPx${size}_ASAP7_75t_$vt }
+}
 proc marker_count {report} {
   drt::check_drc -output_file $report
   set file [open $report]
@@ -19,11 +24,10 @@ proc marker_count {report} {
   close $file
   return $count
 }
-set markers_bare [marker_count $build_dir/finish_drc_bare.rpt]
 filler_placement [concat $decaps $fillers]
 set markers_filled [marker_count $build_dir/finish_drc_filled.rpt]
-puts "FINISH checker markers: $markers_bare before fill, $markers_filled after"
-if {$markers_filled > $markers_bare} {
+puts "FINISH checker markers after fill: $markers_filled"
+if {$markers_filled > 0} {
   remove_fillers
   filler_placement $fillers
   set markers_filled [marker_count $build_dir/finish_drc_filled.rpt]

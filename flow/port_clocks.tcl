@@ -49,8 +49,8 @@ proc register_clock_pin {inst} {
 }
 
 # Registers reached from a port through combinational cells only. Scan
-# inputs of flops and clock gates are not followed, since the functional mode
-# holds them off.
+# enables and clock gates are not followed, since the functional mode holds
+# them off. Chain starts count, as sign-off times scan_in in that mode too.
 proc sequential {master} {
   return [regexp {^(DFF|SDF|DHL|DLL)} [$master getName]]
 }
@@ -75,7 +75,7 @@ proc port_registers {} {
         if {[$master isBlock] || [string match ICG* [$master getName]]} continue
         if {$output != [$iterm isOutputSignal]} continue
         if {[sequential $master]} {
-          if {!$output && [[$iterm getMTerm] getName] in {SI SE CLK}} continue
+          if {!$output && [[$iterm getMTerm] getName] in {SE CLK}} continue
           dict set registers [$inst getName] [register_clock_pin $inst]
           continue
         }

@@ -33,24 +33,26 @@ those of `runs/runs.rst`; "bench" is `signoff run --only design,bench` and "CI" 
 
 ## Status
 
-Nothing is signed off: `signoff run` has not been run whole on a routed database.
+Nothing is signed off yet. The RTL is frozen at 204a9b0 with the outline above (doc/spec.rst, RTL freeze), and the
+design is routed to GDS in run route-2; the whole `signoff run` on that database is recorded in `runs/route-2.rst`.
 
 Closed:
 - the specification, interface note and design review, with the reference model and a ten-run self-checking bench that
-  passes on the RTL (`signoff run --only lock,design,bench,coverage,mutants` passes);
-- synthesis, floorplan, power grid, taps, scan swap, global placement, chain stitching and detailed placement, with the placed
-  design meeting setup at the slow corner (run place-2);
-- `signoff run --early` on the placed database passes lock, placement, exceptions, constrained and sdc, and
-  `signoff run --only structure,crossings` passes on the stitched database of `make ci`;
-- the project's own checks (scan shift through all eight chains, four-state reset check, SLVT share, utilisation and cycle
-  targets), each seen failing on its bad input.
+  passes on the RTL (`signoff run --only lock,design,bench,coverage,mutants` passes) and on the synthesised netlist from
+  random and all-ones starts (gatesim);
+- synthesis, floorplan, power grid, taps, scan swap, placement, chain stitching, clock tree, global and detailed routing
+  (no overflow, no router marker) and the ECO stage, run route-2;
+- on the globally routed netlist, `signoff run --only size,equiv,rtl,structure,crossings` passes;
+- the project's own checks: scan shift through all eight chains, four-state reset check, SLVT share, utilisation and
+  cycle targets, and the clock tree's skew and insertion, each seen failing on its bad input.
 
 Open:
-- clock tree, routing, GDS, hand-off views and the whole `signoff run` on the current RTL. The back-end stages exist and were
-  run to global route on the older place-1 database only (no overflow, setup -120.3 ps there after repair, run route-1);
-- the cell count is about twice the 50,000 estimate (each product and squarer now sits in its own module, and the squarers
+- the cell count is about twice the 50,000 estimate (each product and squarer sits in its own module, and the squarers
   take 15,000 cells); `LANES` stays at 4, the smallest count at which three sweeps fit in a slot;
-- no setup margin at placement, against the 30 ps kept for the kit update; IR drop is not yet measured.
+- the gated lane branches of the clock tree arrive 30 to 60 ps after the ungated flops, and hold repair after the tree
+  inserts about 3,100 buffers;
+- no setup margin is left for the kit update (30 ps kept in the plan); the kit-update ECO is not started;
+- the six surviving mutants of the default draw cannot be seen at the ports (`runs/mutants.rst`).
 
 ## Using the repository
 
@@ -61,7 +63,9 @@ ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KL
 | --- | --- |
 | `make ci` | the test command: model self-check, `signoff run --only lock,design,bench,coverage,mutants`, synthesis through global placement with constraint and floorplan checks, `signoff run --early` |
 | `make place` | synthesis, floorplan, power grid, taps, scan swap, global placement, chain stitch, detailed placement |
-| `make signoff` | every stage to GDS, the hand-off views and the whole `signoff run` with the project's own checks (not yet run through) |
+| `make cts`, `make global_route`, `make route`, `make eco_fix`, `make finish` | clock tree, global route, detailed route, the ECO stage on the routed database, then fill, GDS and extraction |
+| `make views` | hand-off views from the final database: LEF, Liberty for each corner (one session each), netlist, SPEF, SDC |
+| `make signoff` | every stage to GDS, the hand-off views, the whole `signoff run` and the project's own checks |
 | `python3 -m model.gen_vectors` | rewrites the bench's vectors in `tests/cases/` from the reference model |
 
 `make ci` took 45 minutes on this machine, most of it in the timing-driven global placement, against an aim of 20.
