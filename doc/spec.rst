@@ -278,17 +278,17 @@ RTL freeze
 The RTL is frozen at commit 204a9b0 (``rtl/`` as of that commit). Its synthesis (run synth-2) gives the figures below, and
 the outline stays fixed from here on, through routing and any later ECO.
 
-======================================== ================================
+======================================== ==========================================
 Item                                     Value
-======================================== ================================
-Standard cells after synthesis           107,499
+======================================== ==========================================
+Standard cells after synthesis           107,499 (Yosys; 107,491 by sign-off)
 Standard-cell area (LEF outlines)        12,646 um2
 SRAM area (eight fakeram_256x128)        11,236 um2
 Outline                                  3:2 at 53% starting utilisation
 Die width and height                     265.68 by 177.12 um
 Die area (die_area_um2)                  47,057.2
 Core area                                45,051 um2
-======================================== ================================
+======================================== ==========================================
 
 Power grid
 ----------

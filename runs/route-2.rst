@@ -74,3 +74,40 @@ extraction were then written::
     RECORD | final | -4.8 | -18.9 | -12.0 | -142.7 | 0 | 1175 | 113628 | 13876.2 | 2.7 |
 
 ``route-2.png`` is the final GDS, drawn by ``flow/route_image.py``.
+
+Sign-off
+--------
+
+``signoff run signoff/pawpaw_cpe.toml -j 9 --record`` on the finished database (signoff 1.6d, 27 minutes) ended::
+
+    FAIL  slack        31 of 36 items passed, 723 s
+            fail setup/func/SS: -0.00475 ns (at least 0), u_cordic/path[1]$_SDFFE_PP0P_/QN to u_cordic/strongest[20]$_DFFE_PP_/D; 6 of 15977 endpoints miss, by 0.01886 ns in all
+            fail hold/func/FF: -0.012013 ns (at least 0), u_stream_in/ant_wdata[29]$_DFF_P_/QN to u_ant_ram[1]/u_macro/wd_in[29]; 36 of 15973 endpoints miss, by 0.1427 ns in all
+            fail hold/shift/SS: -0.022741 ns (at least 0), rst_n to u_reset_core/stage_first$_DFF_P_/D; 2 of 15975 endpoints miss, by 0.03747 ns in all
+            fail hold/shift/FF: -0.022272 ns (at least 0), rst_n to u_reset_core/stage_first$_DFF_P_/D; 38 of 15975 endpoints miss, by 0.181 ns in all
+    FAIL  clocks       13 of 16 items passed, 1141 s
+            fail port_skew/func/SS/clk: 0.07055 ns (at most 0.04521), g_lane[2].u_lane/u_q_cosine_low/product[3]$_DFF_P_/CLK at 0.3851, mean 0.3145; 2 of 409 port registers over
+    PASS  power        4 of 4 items passed, 859 s
+    PASS  ir           2 of 2 items passed, 1152 s
+    PASS  drc          3 of 3 items passed, 1343 s
+            note: the deck ran on 98 of the die's 486 windows; --seed draws others
+    PASS  routing      6 of 6 items passed, 1635 s
+    SIGNOFF FAIL pawpaw_cpe (not signed off): 26 passed; failed: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The 26 passing checks are lock, size, structure, design, bench, placement, crossings, coverage, equiv, lvs, grid, macros,
+electrical, parasitics, corners, power, gatesim, exceptions, constrained, sdc, ir, mutants, drc, rtl, routing and goals.
+Figures: power 85.5 mW on the workload (48.9 mW in the SRAMs at 3 mW each plus their Liberty), static IR drop 1.13%
+(7.9 mV) fed at the 12 M9 pin shapes of each rail, 113,628 cells at 56.3% of the core, 553,283 um of signal wire.
+``runs/signoff.csv`` holds the run's figures, written by ``signoff run --record``. The four failing items stand in
+``signoff/pending``.
+
+The shift-mode hold miss is the reset input: in shift mode ``rst_n`` is timed against the mean clock arrival, and the
+reset synchroniser's first stage is clocked 22 ps after it at the fast corner. The clock-tree stage repairs shift hold
+with placement estimates only, so the ECO stage now repairs it too. The port-skew miss is the chain ends that the ECO
+would have moved, and sign-off counts chain starts (``scan_in``) as port registers as well, which the ECO stage now does.
+
+The project's own checks ran on the final database: the scan shift simulation (all eight chains shift, none inverted),
+the four-state reset simulation (2,232 cycles after reset), the targets (SLVT share, utilisation, cycle figures) and
+the clock tree script (clk skew 119.2 ps, insertion 414.0 ps at the slow corner, within 150 and 500) all pass.
+
+Not done in this run: the ECO, so the open timing items stay; the DRC deck on the other 388 windows.

@@ -13,8 +13,11 @@ place-1     58b7c9c  placement      -121.3     -12,466   -9.1       n/a      n/a
 route-1     58b7c9c  global route   -120.3     -16,464   +2.7       0        n/a    110,404      13,048
 synth-2     204a9b0  synthesis      +64.0      0         n/a        n/a      n/a    107,499      12,418
 place-2     204a9b0  placement      0.0        0         -9.1       n/a      n/a    108,330      13,266
+route-2     204a9b0  GDS, sign-off  -4.75      -19       -12.0      0        0      113,628      13,876
 =========== ======== ============== ========== ========= ========== ======== ====== ============ =======================
 
 Records: ``synth-place-1.rst`` (the first full-size netlist and why it missed), ``route-1.rst`` (clock tree and
-global route of place-1), ``place-2.rst`` (the products split into
-their own modules). ``placed.png`` is the place-2 layout, drawn by ``flow/report.tcl`` and ``flow/layout_image.py``.
+global route of place-1), ``place-2.rst`` (the products split into their own modules), ``route-2.rst`` (clock tree,
+routing, the ECO stage that did not complete, and the first whole sign-off run) and ``mutants.rst`` (the surviving
+mutants). ``route-2.png`` is the route-2 GDS, drawn by ``flow/route_image.py``, and ``placed.png`` the place-2 layout,
+drawn by ``flow/report.tcl`` and ``flow/layout_image.py``.
