@@ -118,20 +118,17 @@ global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.
 
 # A pin that still has no access point has its net's wire removed as well,
 # and the router runs again, at most three times. The error reaches the
-# script as its bare code, so the pin is read from the stage's log.
-proc missing_access_pin {log} {
-  if {![file readable $log]} { return "" }
-  set file [open $log]
-  set found [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
-  close $file
-  return [lindex $found end]
-}
+# script as its bare code, so the pin is read from the router's own output.
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} break
-  set pin_name [missing_access_pin $build_dir/logs/eco_fix.log]
-  if {$attempt > 3 || $message ne "DRT-1231" || $pin_name eq ""} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} break
+  set found [regexp -all -inline {Pin (\S+) does not have access point} $output]
+  if {$attempt > 3 || $message ne "DRT-1231" || ![llength $found]} {
     error $message
   }
+  set pin_name [lindex $found end]
   set iterm [$block findITerm $pin_name]
   if {$iterm eq "NULL"} { error $message }
   puts "ECO attempt $attempt: no access point at $pin_name, its net is routed afresh"
