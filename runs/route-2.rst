@@ -60,8 +60,12 @@ point, on a flop that the ECO had not touched::
                 6,854 markers after iteration 0, 485 after iteration 1, then
                 [ERROR DRT-1231] Pin g_lane\[0\].u_lane/u_sine_table/cosine_magnitude\[9\]$_DFF_P_/SI does not have access point
 
+    third try   the same as the second, with the chain starts counted as port registers (four moved) and shift
+                hold repaired: 6,976 markers after iteration 0, 578 after iteration 1, then DRT-1231 on the same pin
+
 Each try took about 40 minutes. The retry that the stage has for this error needs the pin's name, but the error reaches
-the script as its bare code, so the retry never ran. The GDS of this run was therefore finished from the routed database
+the script as its bare code, and the stage's log had not been written out when the third try looked there, so the retry
+never ran. The stage now takes the name from the router's output through the logger's string tee; that has not yet run. The GDS of this run was therefore finished from the routed database
 without the ECO (``make finish-routed``), and its setup and hold misses stand.
 
 Finish. Fill on the routed database took decaps and fillers in both Vt flavours (157,497 instances). The router's
