@@ -82,6 +82,7 @@ ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KL
 | `make signoff` | every stage to GDS, the hand-off views, the whole `signoff run` and the project's own checks; it needs the ECO stage, which has not yet completed |
 | `python3 -m model.gen_vectors` | rewrites the bench's vectors in `tests/cases/` from the reference model |
 
-`make ci` took 45 minutes on this machine, most of it in the timing-driven global placement, against an aim of 20.
+`make ci` took 48 minutes in a run from a fresh clone of commit 8f82474 with an empty HOME, most of it in the
+timing-driven global placement, against an aim of 20.
 `build/` holds every generated file and is not committed. Documents: `doc/spec.rst` (the specification, with floorplan and
 clocking), `doc/interface.rst` (ports, streams, register ring, resets), `doc/design_review.rst`, and the run records in `runs/`.
