@@ -65,7 +65,10 @@ point, on a flop that the ECO had not touched::
 
 Each try took about 40 minutes. The retry that the stage has for this error needs the pin's name, but the error reaches
 the script as its bare code, and the stage's log had not been written out when the third try looked there, so the retry
-never ran. The stage now takes the name from the router's output through the logger's string tee; that has not yet run. The GDS of this run was therefore finished from the routed database
+never ran. The stage now takes the name from the router's output through the logger's string tee. In a fourth try the retry ran:
+the first attempt stopped on the same pin, and the second on ``g_lane\[3\].u_lane/u_i_cosine_high/product\[0\]$_DFF_P_/SI``
+(7,558 and 1,168 markers after iterations 0 and 1), about 25 minutes an attempt. That try did not finish before the end
+of the session, so no ECO database was recorded. The GDS of this run was therefore finished from the routed database
 without the ECO (``make finish-routed``), and its setup and hold misses stand.
 
 Finish. Fill on the routed database took decaps and fillers in both Vt flavours (157,497 instances). The router's

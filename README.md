@@ -56,7 +56,8 @@ Open:
   ends 70.6 ps from the mean clock arrival. The ECO stage that repairs them (`make eco_fix`) stopped twice in detailed
   routing on DRT-1231, a scan input left without an access point, so the GDS was finished without it. A third try
   stopped the same way because its retry could not read the pin's name; the stage now reads it from the router's
-  output and retries with that pin's net routed afresh, which has not yet run through;
+  output and retries with that pin's net routed afresh. A fourth try did retry, met a second such pin, and had not
+  finished when the session ended;
 - the DRC deck ran on 98 of the die's 486 windows, as the sign-off command draws them;
 - the cell count is about twice the 50,000 estimate (each product and squarer sits in its own module, and the squarers
   take 15,000 cells); `LANES` stays at 4, the smallest count at which three sweeps fit in a slot;
