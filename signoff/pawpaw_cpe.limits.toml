@@ -77,3 +77,12 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_slot_cycles"
 max = 552960
+
+[[goal]]
+figure = "bench_update_cycles"
+max = 9292
+
+[[goal]]
+figure = "die_area_um2"
+min = 47057.0
+max = 47057.5
