@@ -409,8 +409,18 @@ module cpe_sequencer #(
     end
   end
 
+  // A random start state can open the loop before the first reset, so the
+  // check waits until reset has acted once.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst && loop_open && write_valid) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst && loop_open && write_valid) begin
       update_loop_in_budget: assert (loop_cycles <= 6'd24);
     end
   end
