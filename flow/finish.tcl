@@ -73,7 +73,7 @@ exec $::env(PYTHON_EXE) $flow_dir/route_image.py $build_dir/final.gds $build_dir
 
 # EXTRACTED TIMING
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/final.spef
 read_spef -corner slow $build_dir/final.spef
 read_spef -corner fast $build_dir/final.spef

@@ -20,7 +20,7 @@ save_design route
 # The database is written first, because extraction drops the router's
 # patches from it.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/route.spef
 read_spef -corner slow $build_dir/route.spef
 read_spef -corner fast $build_dir/route.spef

@@ -48,6 +48,19 @@ read_liberty -corner fast $sram_fast
 # CELL USE
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFASRHQN*}
 
+# KIT FILES
+# The kit-update ECO points these at its own cell list, RC table and
+# extraction rules. The frozen flow reads the installed platform's.
+set rc_script $platform_dir/setRC.tcl
+set rcx_rules $platform_dir/rcx_patterns.rules
+if {[info exists ::env(KIT_DIR)]} {
+  set rc_script $::env(KIT_DIR)/setRC.tcl
+  set rcx_rules $::env(KIT_DIR)/rcx_patterns.rules
+  set banned [open $::env(KIT_DIR)/banned_cells.txt]
+  lappend dont_use_cells {*}[split [string trim [read $banned]]]
+  close $banned
+}
+
 # M8 and M9 carry only the supply mesh.
 proc set_layers {} {
   set_routing_layers -signal M2-M7 -clock M4-M7
@@ -71,13 +84,13 @@ proc unify_sites {} {
 }
 
 proc load_design {odb} {
-  global project_root sdc_mode platform_dir dont_use_cells
+  global project_root sdc_mode platform_dir dont_use_cells rc_script
   read_db $odb
   unify_sites
   set_dont_use $dont_use_cells
   if {[llength [[ord::get_db_block] getTrackGrids]]} { set_layers }
   source $project_root/constraints/$sdc_mode.sdc
-  source $platform_dir/setRC.tcl
+  source $rc_script
 }
 
 proc save_design {name} {

@@ -31,7 +31,7 @@ rename set_driving_cell_kept set_driving_cell
 
 # PARASITICS
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $rcx_rules
 write_spef $view_dir/pawpaw_cpe_$corner.spef
 read_spef $view_dir/pawpaw_cpe_$corner.spef
 report_worst_slack -max -digits 1
