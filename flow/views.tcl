@@ -3,6 +3,8 @@ set project_root [file dirname $flow_dir]
 set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "$project_root/build/flow"}]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
+set rcx_rules $platform_dir/rcx_patterns.rules
+if {[info exists ::env(KIT_DIR)]} { set rcx_rules $::env(KIT_DIR)/rcx_patterns.rules }
 set view_dir $build_dir/views
 set corner $::env(VIEW_CORNER)
 set_thread_count 6
