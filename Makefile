@@ -130,6 +130,7 @@ early: $(FLOW)/placed.odb
 include flow/backend.mk
 include scripts/checks.mk
 include scripts/clock.mk
+include eco/eco.mk
 
 # Skew and insertion bounds of the clock tree, from the specification's clock section.
 CLOCK_BOUNDS := --max-skew-ps clk=150 --max-insertion-ps clk=500 --max-skew-ps ring_clk=50 --max-insertion-ps ring_clk=300
@@ -144,10 +145,27 @@ signoff: $(FLOW)/final.gds views
 
 # TESTS
 # make ci is the repository's test command, which CI runs on every landing.
-SIGNOFF_RUN := signoff run signoff/pawpaw_cpe.toml -j $(THREADS)
+# The function checks run beside the flow, and once the chains are stitched
+# the database checks run in two groups. Job and thread counts keep each
+# phase within the 15 cores of the CI machine.
+SIGNOFF_RUN := signoff run signoff/pawpaw_cpe.toml
+FUNCTION_JOBS := 6
 CI_OUT := build/ci
+CI_LOGS := $(CI_OUT)/logs
+CI_STEPS := model function four-state flow flow-checks early floorplan-fault scan faults targets
 
-.PHONY: ci model-check function ci-early ci-floorplan ci-checks
+# Each step writes its output to build/ci/logs/STEP.log and its exit code and
+# seconds to STEP.rc. The step itself never stops make, so that every branch
+# runs to its end, and ci-summary then fails on any step that failed or has no
+# exit code.
+CI_STEP = mkdir -p $(CI_LOGS) && start=$$(date +%s) && { \
+  $(2) --no-print-directory > $(CI_LOGS)/$(1).log 2>&1; code=$$?; \
+  echo "$$code $$(($$(date +%s) - start))" > $(CI_LOGS)/$(1).rc; echo "ci: $(1) ended with status $$code"; }
+CI_PASSED = [ "$$(cut -d' ' -f1 $(CI_LOGS)/$(1).rc 2>/dev/null)" = 0 ]
+CHECK_STITCHED := CHECK_ODB=$(FLOW)/scan_stitch.odb
+
+.PHONY: ci ci-summary ci-function-side ci-layout-side ci-database-checks ci-simulation-checks
+.PHONY: model-check function ci-early ci-floorplan
 
 model-check:
 	$(PYTHON_EXE) -m model.selftest
@@ -155,26 +173,65 @@ model-check:
 	! $(PYTHON_EXE) -m model.selftest --bad > $(CI_OUT)/model_bad.log 2>&1
 
 function:
-	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
+	$(SIGNOFF_RUN) -j $(FUNCTION_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 
 ci-early: $(FLOW)/scan_stitch.odb
-	$(SIGNOFF_RUN) --early $(FLOW)/scan_stitch.odb --out $(CI_OUT)/early
+	$(SIGNOFF_RUN) -j $(THREADS) --early $(FLOW)/scan_stitch.odb --out $(CI_OUT)/early
 
-# The floorplan check passes on the stitched design and fails with one stream pin moved.
+# ci-flow passes the floorplan check on the stitched design, and the same
+# check must fail with one stream pin moved.
 ci-floorplan: $(FLOW)/scan_stitch.odb
-	$(OPENROAD) -python -exit scripts/check_floorplan.py -- --global --placed $(FLOW)/scan_stitch.odb
 	! $(OPENROAD) -python -exit scripts/check_floorplan.py -- --global --placed $(FLOW)/scan_stitch.odb --move-pin 's_axis_tdata[5]'
 
-ci-checks: $(FLOW)/scan_stitch.odb
-	$(MAKE) --no-print-directory check-four-state check-scan check-targets check-faults \
-	  CHECK_ODB=$(FLOW)/scan_stitch.odb BENCH_LOGS=$(CI_OUT)/function/bench
+# BRANCHES
+ci-function-side:
+	$(call CI_STEP,function,$(MAKE) function)
+	$(call CI_STEP,four-state,$(MAKE) check-four-state)
 
+ci-database-checks:
+	$(call CI_STEP,flow-checks,$(MAKE) ci-flow)
+	$(call CI_STEP,early,$(MAKE) ci-early)
+	$(call CI_STEP,floorplan-fault,$(MAKE) ci-floorplan)
+
+# The scan simulations build on four threads.
+ci-simulation-checks:
+	$(call CI_STEP,scan,$(MAKE) check-scan $(CHECK_STITCHED))
+	$(call CI_STEP,faults,$(MAKE) check-faults $(CHECK_STITCHED))
+
+# Checks of the stitched database start only after the flow passed, because
+# each would otherwise rebuild the flow that just failed.
+ci-layout-side:
+	$(call CI_STEP,flow,$(MAKE) scan_stitch)
+	if $(call CI_PASSED,flow); then \
+	  $(MAKE) --no-print-directory ci-database-checks & database=$$!; \
+	  $(MAKE) --no-print-directory ci-simulation-checks; wait $$database; \
+	fi
+
+# RUN AND SUMMARY
 ci:
-	mkdir -p $(CI_OUT)
-	$(MAKE) --no-print-directory model-check
-	$(MAKE) --no-print-directory function
-	$(MAKE) --no-print-directory ci-flow
-	$(MAKE) --no-print-directory ci-early
-	$(MAKE) --no-print-directory ci-floorplan
-	$(MAKE) --no-print-directory ci-checks
-	@echo "ci: 7 passed, 0 failed"
+	rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS) && date +%s > $(CI_LOGS)/start
+	$(call CI_STEP,model,$(MAKE) model-check)
+	$(MAKE) --no-print-directory ci-function-side & function_side=$$!; \
+	  $(MAKE) --no-print-directory ci-layout-side || echo "ci: layout side stopped with status $$?"; \
+	  wait $$function_side || echo "ci: function side stopped with status $$?"
+	if $(call CI_PASSED,flow) && $(call CI_PASSED,function); then \
+	  $(call CI_STEP,targets,$(MAKE) check-targets $(CHECK_STITCHED) BENCH_LOGS=$(CI_OUT)/function/bench); fi
+	@$(MAKE) --no-print-directory ci-summary
+
+ci-summary:
+	@missed=0; \
+	for step in $(CI_STEPS); do \
+	  code=; seconds=; \
+	  if [ -f $(CI_LOGS)/$$step.rc ]; then read code seconds < $(CI_LOGS)/$$step.rc; fi; \
+	  if [ "$$code" = 0 ]; then result=passed; \
+	  elif [ -z "$$code" ]; then result="not run"; missed=$$((missed + 1)); \
+	  else result="failed with status $$code, $(CI_LOGS)/$$step.log"; missed=$$((missed + 1)); fi; \
+	  printf 'ci  %-16s %6s s  %s\n' $$step "$$seconds" "$$result"; \
+	done; \
+	for step in $(CI_STEPS); do \
+	  if [ -f $(CI_LOGS)/$$step.rc ] && ! grep -q '^0 ' $(CI_LOGS)/$$step.rc; then \
+	    echo "---- last lines of $$step"; tail -n 20 $(CI_LOGS)/$$step.log; fi; \
+	done; \
+	wall=; [ -f $(CI_LOGS)/start ] && wall=" in $$(($$(date +%s) - $$(cat $(CI_LOGS)/start))) s"; \
+	if [ $$missed = 0 ]; then echo "ci PASS: $(words $(CI_STEPS)) steps passed$$wall"; \
+	else echo "ci FAIL: $$missed of $(words $(CI_STEPS)) steps failed or did not run$$wall"; exit 1; fi

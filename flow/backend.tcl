@@ -7,6 +7,15 @@ set_thread_count 6
 # these adjustments global routing ended without overflow at 42% use of M2.
 set routing_adjustments {M2 0.45 M3 0.30 M4 0.25 M5 0.20 M6 0.15 M7 0.15}
 
+# REPAIR MARGINS
+# In ps. Run route-2 lost 9 ps of setup from placement to the tree and read
+# 31 ps worse at global route than after detailed routing, while hold at
+# the SRAM inputs lost 17 ps from global to detailed route.
+set setup_margin_cts 40
+set hold_margin_cts 15
+set setup_margin_route 15
+set hold_margin_route 20
+
 # CLOCK WIRES
 # The platform's estimate for clock wires is 51 ohm/um, but the tree is
 # routed on M5 and above, which has 19.

@@ -37,16 +37,6 @@ repair_clock_inverters
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets
 
-# The tree builder takes the clock gates for macros and pads the register
-# tree with delay buffers to meet its estimate of their latency, which only
-# lengthens the tree. The padding is removed and the gated branches are
-# balanced below instead.
-set padding {}
-foreach inst [$block getInsts] {
-  if {[string match delaybuf_* [$inst getName]]} { lappend padding [$inst getName] }
-}
-if {[llength $padding]} { remove_buffers {*}$padding }
-
 # CLOCK NETWORK
 # Buffers go in through odb, because insert_buffer crashes on the SRAMs'
 # hierarchy.
@@ -66,30 +56,6 @@ proc insert_clock_buffer {pin master name} {
   return $buffer
 }
 
-proc clock_sinks {net} {
-  set sinks {}
-  set gates {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set pending [lassign $pending net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match BUF* $master]} {
-        # Dummy loads of the tree builder are buffers with no output net.
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL"} { lappend pending $output }
-      } elseif {[string match ICG* $master]} {
-        lappend gates $iterm
-      } else {
-        lappend sinks $iterm
-      }
-    }
-  }
-  return [list $sinks $gates]
-}
-
 proc mean_arrival {iterms} {
   set total 0.0
   foreach iterm $iterms {
@@ -99,7 +65,6 @@ proc mean_arrival {iterms} {
 }
 
 set root [[$block findBTerm clk] getNet]
-lassign [clock_sinks $root] ungated gates
 
 # SRAM CLOCKS
 # Each SRAM gets a buffer of its own, driven from the net above the leaf
@@ -107,59 +72,150 @@ lassign [clock_sinks $root] ungated gates
 # higher up the tree to clock it early loaded the upper nets and slowed the
 # whole register tree.
 set index 0
-set sram_pins {}
 foreach anchor $sram_anchors {
   lassign $anchor pin flop_pin
   set leaf [[[$flop_pin getNet] getFirstOutput] getInst]
   $pin connect [[$leaf findITerm A] getNet]
   insert_clock_buffer $pin BUFx12_ASAP7_75t_L sram_clock_buffer_$index
-  lappend sram_pins $pin
   incr index
 }
 
-# BRANCH BALANCE
-# Each clock gate and each SRAM clock pin is delayed by a chain of buffers in
-# front of it until the mean arrival of what it clocks meets the mean arrival
-# of the ungated flops, at the slow corner.
-set branches {}
-foreach pin $sram_pins {
-  lappend branches [list [$pin getName] [list $pin]]
-}
-foreach gate $gates {
-  set gated [lindex [clock_sinks [[[$gate getInst] findITerm GCLK] getNet]] 0]
-  lappend branches [list [$gate getName] $gated]
-}
-
-# The first round inserts one buffer to measure its delay in place, the
-# next two size the chain from it.
-set first_mean {}
-set buffer_delay {}
-for {set round 0} {$round <= 3} {incr round} {
-  estimate_parasitics -placement
-  set target [mean_arrival $ungated]
-  puts [format "BALANCE round %d, %d ungated flops at %.1f ps" $round [llength $ungated] $target]
-  foreach branch $branches {
-    lassign $branch pin_name branch_sinks
-    set mean [mean_arrival $branch_sinks]
-    set gap [expr {$target - $mean}]
-    if {$round == 0} {
-      dict set first_mean $pin_name $mean
-      set count [expr {$gap > 12.0 ? 1 : 0}]
-      dict set buffer_delay $pin_name 25.0
+# TREE NODES
+# A node is the input pin of a tree buffer or clock gate. Its children are
+# the nodes that its output drives, and its sinks the registers and SRAM
+# clock pins on that output.
+proc tree_node {pin} {
+  set inst [$pin getInst]
+  set output [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
+  set children {}
+  set sinks {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    set master [[$load getMaster] getName]
+    if {[string match BUF* $master] || [string match ICG* $master]} {
+      set load_output [$load findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+      # Dummy loads of the tree builder are buffers with no output net.
+      if {[$load_output getNet] ne "NULL"} { lappend children $iterm }
     } else {
-      if {$round == 1 && $mean > [dict get $first_mean $pin_name]} {
-        dict set buffer_delay $pin_name [expr {max($mean - [dict get $first_mean $pin_name], 5.0)}]
-      }
-      set count [expr {max(0, int(round($gap / [dict get $buffer_delay $pin_name])))}]
-    }
-    if {$round == 3} { set count 0 }
-    puts [format "BALANCE %-44s %4d sinks at %6.1f ps, %d buffers added" $pin_name [llength $branch_sinks] $mean $count]
-    set pin [$block findITerm $pin_name]
-    for {set i 0} {$i < $count} {incr i} {
-      insert_clock_buffer $pin BUFx4_ASAP7_75t_L clock_delay_$index
-      incr index
+      lappend sinks $iterm
     }
   }
+  return [list $children $sinks]
+}
+
+# The latest mean arrival of the sinks of any one net below a node, kept in
+# the array latest_below by node name.
+proc measure_node {pin} {
+  global latest_below node_count net_means
+  incr node_count
+  lassign [tree_node $pin] children sinks
+  set latest -1.0
+  if {[llength $sinks]} {
+    set latest [mean_arrival $sinks]
+    lappend net_means $latest
+  }
+  foreach child $children {
+    set latest [expr {max($latest, [measure_node $child])}]
+  }
+  set latest_below([$pin getName]) $latest
+  return $latest
+}
+
+# Buffers go in front of a node for the time that its latest net lacks to
+# the goal, less what its ancestors have already added. Above the leaves the
+# count is rounded down with a long buffer delay, so that no net passes the
+# goal and the delay is shared as high in the tree as it can be, where it
+# costs no OCV between the paths below. A leaf rounds to the nearest count.
+proc balance_node {pin added} {
+  global latest_below target index inserted
+  lassign [tree_node $pin] children sinks
+  set lack [expr {$target - $latest_below([$pin getName]) - $added}]
+  if {[llength $children]} {
+    set count [expr {max(0, int($lack / 30.0))}]
+  } else {
+    set count [expr {max(0, int(round($lack / 25.0)))}]
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    insert_clock_buffer $pin BUFx4_ASAP7_75t_L clock_delay_$index
+    incr index
+  }
+  incr inserted $count
+  set added [expr {$added + $count * ([llength $children] ? 30.0 : 25.0)}]
+  foreach child $children {
+    balance_node $child $added
+  }
+}
+
+# MIXED NETS
+# Registers that share a net with tree buffers or gates could only be delayed
+# with everything below that net, so they get a leaf buffer of their own.
+proc split_mixed {pin} {
+  global index
+  set split 0
+  lassign [tree_node $pin] children sinks
+  if {[llength $children] && [llength $sinks]} {
+    set block [ord::get_db_block]
+    set master [expr {[llength $sinks] > 8 ? "BUFx12_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clock_leaf_$index]
+    set net [odb::dbNet_create $block clock_leaf_${index}_net]
+    incr index
+    $net setSigType CLOCK
+    set x 0
+    set y 0
+    foreach sink $sinks {
+      lassign [$sink getAvgXY] found sink_x sink_y
+      incr x $sink_x
+      incr y $sink_y
+    }
+    [$buffer findITerm A] connect [[lindex $sinks 0] getNet]
+    foreach sink $sinks {
+      $sink disconnect
+      $sink connect $net
+    }
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+    $buffer setPlacementStatus PLACED
+    set split [llength $sinks]
+  }
+  foreach child $children {
+    incr split [split_mixed $child]
+  }
+  return $split
+}
+
+# BALANCE
+# Every net of registers and SRAM clock pins is delayed to the latest one at
+# the slow corner, in BUFx4 chains. The goal is fixed in the first round, and
+# the later rounds add what the first one's rounding left.
+set_propagated_clock [all_clocks]
+set tops {}
+foreach iterm [$root getITerms] {
+  if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} { lappend tops $iterm }
+}
+set split 0
+foreach top $tops {
+  incr split [split_mixed $top]
+}
+puts "BALANCE $split registers moved from mixed nets to leaf buffers of their own"
+for {set round 0} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  array unset latest_below
+  set node_count 0
+  set net_means {}
+  set latest -1.0
+  foreach top $tops {
+    set latest [expr {max($latest, [measure_node $top])}]
+  }
+  if {$round == 0} { set target $latest }
+  puts [format "BALANCE round %d: %d nodes, %d sink nets from %.1f to %.1f ps, goal %.1f ps" \
+    $round $node_count [llength $net_means] [tcl::mathfunc::min {*}$net_means] $latest $target]
+  if {$round == 3} break
+  set inserted 0
+  foreach top $tops {
+    balance_node $top 0.0
+  }
+  puts "BALANCE round $round: $inserted buffers added"
 }
 
 # PORT BUDGETS AFTER THE TREE
@@ -194,8 +250,10 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 
 # TIMING REPAIR
-repair_timing -setup -repair_tns 100 -max_passes 8
-repair_timing -hold -hold_margin 5
+# Both margins cover what the stages after the tree have lost or gained in
+# earlier runs, derived in the specification's timing section.
+repair_timing -setup -setup_margin $setup_margin_cts -repair_tns 100 -max_passes 8
+repair_timing -hold -hold_margin $hold_margin_cts
 detailed_placement
 estimate_parasitics -placement
 
@@ -205,7 +263,7 @@ estimate_parasitics -placement
 # the functional ones again.
 source $project_root/constraints/shift.sdc
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $hold_margin_cts
 source $project_root/constraints/$sdc_mode.sdc
 detailed_placement
 optimize_mirroring

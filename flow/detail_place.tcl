@@ -12,7 +12,8 @@ repair_design
 set displacement {1000 400}
 detailed_placement -max_displacement $displacement
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -max_passes 8
+# The margin keeps room for the skew and OCV that the clock tree adds.
+repair_timing -setup -setup_margin 40 -repair_tns 100 -max_passes 8
 detailed_placement -max_displacement $displacement
 optimize_mirroring
 if {[catch {check_placement -verbose -report_file_name $build_dir/logs/placement_check.rpt} message]} {

@@ -18,8 +18,16 @@ record_stage global_route 0
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 100 -max_passes 4
-repair_timing -hold -hold_margin 5
+repair_timing -setup -setup_margin $setup_margin_route -repair_tns 100 -max_passes 4
+repair_timing -hold -hold_margin $hold_margin_route
+
+# Shift paths are held off in the functional mode, so their hold is repaired
+# on the global routes against the shift constraints too.
+source $project_root/constraints/shift.sdc
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $hold_margin_route
+source $project_root/constraints/$sdc_mode.sdc
+estimate_parasitics -global_routing
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repair.rpt
 check_placement

@@ -130,6 +130,47 @@ for {set chain 0} {$chain < 8} {incr chain} {
   lset chains $chain $entries
 }
 
+# CHAIN ENDS
+# The scan ports are timed against the mean clock arrival, so each chain
+# starts and ends on a flop of the main clock tree, not behind a clock gate,
+# whose branch can arrive apart from the rest. The nearest such flop along
+# the chain swaps places with the end flop.
+proc behind_gate {net} {
+  set driver [driver_of $net]
+  if {$driver eq ""} { return 0 }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} { return 1 }
+  if {[regexp {^(BUF|INV)} $master]} { return [behind_gate [[$inst findITerm A] getNet]] }
+  return 0
+}
+proc main_tree_index {entries order} {
+  global first_stages
+  foreach index $order {
+    set inst [lindex $entries $index 3]
+    if {[behind_gate [[$inst findITerm CLK] getNet]]} continue
+    if {[lindex $entries $index 0] in $first_stages} continue
+    return $index
+  }
+  error "no flop of the main clock tree in a chain of [llength $entries] flops"
+}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set entries [lindex $chains $chain]
+  set last [expr {[llength $entries] - 1}]
+  set forward {}
+  for {set index 0} {$index <= $last} {incr index} { lappend forward $index }
+  set head [main_tree_index $entries $forward]
+  set kept [lindex $entries 0]
+  lset entries 0 [lindex $entries $head]
+  lset entries $head $kept
+  set tail [main_tree_index $entries [lreverse [lrange $forward 1 end]]]
+  set kept [lindex $entries $last]
+  lset entries $last [lindex $entries $tail]
+  lset entries $tail $kept
+  puts "SCAN chain $chain ends taken from positions $head and $tail"
+  lset chains $chain $entries
+}
+
 # The RTL ties each scan output low, and synthesis drives the port through a
 # buffer from one shared tie cell. Once the port moves to its chain, the old
 # net keeps its driver and would be written out under the port's name, so the
