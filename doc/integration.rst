@@ -1,0 +1,278 @@
+Pawpaw-CPE integration notes
+============================
+
+Pawpaw-CPE finds the first-arrival path of each antenna in a four-antenna group and reports its carrier phase for uplink
+positioning. It takes matched SRS channel estimates on a 128-bit AXI4-Stream input, returns one 64-bit beat per path on an
+AXI4-Stream output, and is configured over a byte-wide register ring. The radio's positioning unit carries eight
+instances, one per four-antenna group of a 32-receiver array, with their rings daisy-chained. The block is one flat hard
+macro, ``pawpaw_cpe``, on ASAP7 at 1,105.92 MHz (904.2 ps) at the slow corner (SS, 0.63 V, 100 C), and it contains eight
+``fakeram_256x128`` SRAMs. Ports and registers are defined in the Pawpaw-CPE interface note. These notes add what the chip
+needs to place, connect and time the block.
+
+Figures that come from a run name the run in their table. Today that run is route-2, whose database is not signed off
+(see Open timing items). The tables are updated after each new run.
+
+Outline and pins
+----------------
+
+The outline was fixed at RTL freeze and stays as it is through the kit-update ECO.
+
+============================== ====================================================
+item                           value
+============================== ====================================================
+die                            265.68 by 177.12 um, origin at the south-west corner
+SRAMs                          one row of eight along the north core edge
+signal layers inside the block M1 to M7
+supply layers                  M8 and M9, with the supply pins on M9
+LEF obstruction                M1 to M9, from (0, 0) to (263.196, 175.595) um
+============================== ====================================================
+
+Signal pins sit on the south and west edges only, and the north and east edges carry none. Each pin is a 0.024 by 0.3 um
+shape on the die edge. The stream pins follow the neighbour's pin order, the input stream first, each bus from bit 0 at
+its west end. The positions below are pin centres, read from the DEF of route-2.
+
+===== ===================================================== === ===== ====================== ====================
+edge  pins, in order                                        dir layer centres (um)           pitch (um)
+===== ===================================================== === ===== ====================== ====================
+south ``s_axis_tdata[0]`` to ``[127]``                      in  M5    x = 4.572 to 169.164   1.296, west to east
+south ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tuser`` in  M5    x = 170.460 to 173.052
+south ``s_axis_tready``                                     out M5    x = 174.348
+south ``m_axis_tdata[0]`` to ``[63]``                       out M5    x = 175.644 to 257.292
+south ``m_axis_tvalid``, ``m_axis_tlast``                   out M5    x = 258.588, 259.884
+south ``m_axis_tready``                                     in  M5    x = 261.180
+west  ``scan_out[0]`` to ``[7]``                            out M4    y = 9.036 to 22.476    1.92, south to north
+west  ``scan_in[0]`` to ``[7]``                             in  M4    y = 24.396 to 37.836
+west  ``scan_en``                                           in  M4    y = 39.756
+west  ``ring_out_data[0]`` to ``[7]``                       out M4    y = 41.676 to 55.116
+west  ``ring_out_valid``                                    out M4    y = 57.036
+west  ``ring_in_data[0]`` to ``[7]``                        in  M4    y = 58.956 to 72.396
+west  ``ring_in_valid``                                     in  M4    y = 74.316
+west  ``ring_rst_n``, ``ring_clk``                          in  M4    y = 76.236, 78.156
+west  ``rst_n``, ``clk``                                    in  M4    y = 80.076, 81.996
+===== ===================================================== === ===== ====================== ====================
+
+Clocks and timing budgets
+-------------------------
+
+============ ======== ========= =====================================
+clock        ``func`` ``shift`` note
+============ ======== ========= =====================================
+``clk``      904.2 ps 10 ns     36 times the 30.72 MHz sample rate
+``ring_clk`` 10 ns    10 ns     asynchronous to ``clk`` in both modes
+============ ======== ========= =====================================
+
+Both modes use 27 ps of setup and 8 ps of hold uncertainty and 5% OCV on cells and nets. The SRAMs take 10%, because the
+kit has only a typical view of them. Because all crossings between the two clocks stay inside the block, the chip needs
+no timing relation between ``clk`` and ``ring_clk``.
+
+The port budgets of ``func`` mode are listed below, with ``BUFx2_ASAP7_75t_L`` driving each input. Each delay counts from
+the mean clock arrival at the registers inside the block, not from the clock pin. The budgets therefore assume that the
+port registers of the neighbour are clocked at that mean arrival, and any chip-level skew between the two comes out of
+the budget.
+
+======================================================================== ============ ====================== ======================= ====
+ports                                                                    clock        input delay, max / min output delay, max / min load
+======================================================================== ============ ====================== ======================= ====
+``s_axis_tdata``, ``tvalid``, ``tlast``, ``tuser`` and ``m_axis_tready`` ``clk``      360 / 0 ps
+``m_axis_tdata``, ``tvalid``, ``tlast`` and ``s_axis_tready``            ``clk``                             360 / 0 ps              4 fF
+``ring_in_valid``, ``ring_in_data``                                      ``ring_clk`` 5 / 0 ns
+``ring_out_valid``, ``ring_out_data``                                    ``ring_clk``                        5 / 0 ns                8 fF
+``scan_in[0]`` to ``[6]``, ``scan_out[0]`` to ``[6]``                    ``clk``      360 / 0 ps             360 / 0 ps              8 fF
+``scan_in[7]``, ``scan_out[7]``                                          ``ring_clk`` 5 / 0 ns               5 / 0 ns                8 fF
+======================================================================== ============ ====================== ======================= ====
+
+The stream and ring outputs come straight from flip-flops, and the stream and ring inputs are registered next to their
+pins. In ``shift`` mode each input and output has 2 ns on its clock, each output carries 8 fF, and ``scan_en`` is high.
+``scan_en`` must be held low in ``func`` mode.
+
+In ``func`` mode each reset is bounded to 900 ps from its pin to its synchroniser and has no hold check, because the
+synchroniser samples it asynchronously. In ``shift`` mode the tester drives ``rst_n`` and ``ring_rst_n`` in step with the
+clocks, so they are timed like the other inputs.
+
+The clock tree of route-2 gives the insertion delays below, measured from the clock ports. A chip tree that balances the
+clock pins of the block against other sinks should take the mean as their insertion delay.
+
+============ ====== ========================= ======== ========= ======== ========= =======
+clock        corner sinks                     min (ps) mean (ps) max (ps) skew (ps) run
+============ ====== ========================= ======== ========= ======== ========= =======
+``clk``      slow   7,189 registers and SRAMs 294.7    337.1     414.0    119.2     route-2
+``clk``      fast   7,189 registers and SRAMs 166.1    185.4     235.7    69.6      route-2
+``clk``      slow   402 port registers        314.0    322.9     413.7    99.7      route-2
+``ring_clk`` slow   256 registers             122.5    125.2     130.5    7.9       route-2
+============ ====== ========================= ======== ========= ======== ========= =======
+
+The sign-off run measures the arrival that the port budgets count from, and holds the port registers close to it.
+
+======================================================================= ====================================== =======
+item                                                                    value                                  run
+======================================================================= ====================================== =======
+mean ``clk`` arrival that the port budgets count from, slow corner      314.5 ps                               route-2
+mean ``ring_clk`` arrival that the port budgets count from, slow corner 116.5 ps                               route-2
+spread allowed to port registers round that mean                        5% of the period (45.2 ps for ``clk``)
+======================================================================= ====================================== =======
+
+The limits of the specification (section Clocks) for the tree are 150 ps of skew and 500 ps of insertion for ``clk``,
+and 50 ps and 300 ps for ``ring_clk``.
+
+Open timing items
+~~~~~~~~~~~~~~~~~
+
+The views of route-2 come from a database with the misses below, which the ECO stage of the frozen flow is meant to
+repair. Chip timing with these views carries them until a new run replaces them.
+
+============================================ ======== ========================================== =======
+item                                         figure   where                                      run
+============================================ ======== ========================================== =======
+setup, ``func``, slow corner                 -4.75 ps 6 endpoints in ``u_cordic``                route-2
+hold, ``func``, fast corner                  -12.0 ps 36 endpoints, antenna SRAM write data      route-2
+hold, ``shift``                              -22.7 ps ``rst_n`` into the core reset synchroniser route-2
+port register furthest from the mean arrival 70.6 ps  two scan chain ends in lane 2              route-2
+============================================ ======== ========================================== =======
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins. Each passes a two-flop synchroniser in its own domain, which
+asserts and releases synchronously. The chip can therefore drive either reset without regard to the clocks.
+
+============== ============ ===================== ============================================================
+reset          domain       minimum length        clears
+============== ============ ===================== ============================================================
+``rst_n``      ``clk``      16 ``clk`` cycles     every core register but the fetched configuration and status
+``ring_rst_n`` ``ring_clk`` 4 ``ring_clk`` cycles every ring register but the copy of the core status
+============== ============ ===================== ============================================================
+
+The lengths count cycles of a running clock, and the clock of each domain must run while its reset is held. Either reset
+may be asserted alone and in mid-traffic. The outcome at the ports, and the cycles until the block takes traffic
+again, are in the interface note (sections Resets and Meeting requests). Scan shift leaves the block in an undefined state,
+so ``rst_n`` and ``ring_rst_n`` must both be applied after each shift before functional operation.
+
+Power and supply
+----------------
+
+``VDD`` and ``VSS`` are each twelve vertical M9 straps, 1.6 um wide, which run from y = 2.151 to 174.969 um. The chip grid
+connects to them along their length, and the grid of the block carries the supply from there down to the M1 and M2 rails.
+
+====================================================== ============================================= =======
+item                                                   value                                         run
+====================================================== ============================================= =======
+``VDD`` strap centres                                  x = 8.384 + 21.6 k um, k = 0 to 11            route-2
+``VSS`` strap centres                                  x = 5.184 + 21.6 k um, k = 0 to 11            route-2
+supply                                                 0.63 V at the slow corner, 0.7 V typical
+static IR drop limit                                   3% per rail, with 3 mW for each active SRAM
+static IR drop, ``VDD``                                0.71% (4.97 mV), estimate                     route-2
+static IR drop, ``VSS``                                1.13% (7.91 mV), estimate                     route-2
+power on the workload, typical corner                  85.5 mW, 48.9 mW of it in the SRAMs, estimate route-2
+SRAM power counted, each                               6.1 mW                                        route-2
+SRAM power from its Liberty view on the workload, each 3.11 mW                                       route-2
+====================================================== ============================================= =======
+
+Power and IR drop are estimates, because the power of the SRAM is only what its Liberty view states. Both are computed on
+the sustained workload of the testbench at the typical corner, and the drop with ideal supplies at the M9 straps.
+
+Note that route-2 counted each SRAM twice, once from its Liberty view and again as a 3 mW addition. The Liberty figure on
+the workload already exceeds the 3 mW that the limit asks for. The sign-off configuration now adds nothing, and the next
+run counts each SRAM at its Liberty figure. The power of route-2 therefore holds 24 mW (eight times 3 mW) that
+the next run will not count, and its IR figures are high for the same reason.
+
+The drops of the block and of the chip grid add. The figure of the block holds from its M9 straps inward, and the chip
+grid may drop no more than a chip-wide limit less that figure.
+
+Register ring of eight instances
+--------------------------------
+
+The eight instances form one ring on one ``ring_clk``. The host drives the first instance and reads the last, and the ring
+outputs of each instance connect directly to the ring inputs of the next.
+
+================================================ ================================================================
+from                                             to
+================================================ ================================================================
+host ring output (valid and eight data bits)     instance 0 ``ring_in_valid``, ``ring_in_data``
+instance k ``ring_out_valid``, ``ring_out_data`` instance k+1 ``ring_in_valid``, ``ring_in_data``, for k = 0 to 6
+instance 7 ``ring_out_valid``, ``ring_out_data`` host ring input
+================================================ ================================================================
+
+Each node forwards a byte one ``ring_clk`` cycle after it arrives and executes the frame whose hop count reaches it as
+zero. The host therefore addresses instance k with hop count k, and a frame comes back to it eight cycles after it was
+sent. The
+frame format, the registers and the behaviour of a node after its reset are in the interface note (section Register ring).
+
+A link between two instances is timed by the 5 ns output budget of the sender and the 5 ns input budget of the receiver,
+which together take the whole 10 ns period. The ring outputs leave flip-flops and the ring inputs are registered at the
+pins, and the block itself uses little of either budget. The chip must time each link with the Liberty views, including
+the skew of ``ring_clk`` between the two instances.
+
+Each instance has separate ``rst_n`` and ``ring_rst_n`` pins. A node in ring reset forwards nothing, and the host must
+repeat any frame that was in the ring while the ring reset of one instance was asserted.
+
+Scan
+----
+
+Each instance has full scan in eight chains. Chains 0 to 6 shift on ``clk`` and chain 7 on ``ring_clk``, both at 100 MHz
+with ``scan_en`` high. The lengths and polarities below come from the scan shift simulation on the final database.
+
+====== =============================== ============ ========== ================================= =======
+chain  pins                            clock        flops      at ``scan_out``                   run
+====== =============================== ============ ========== ================================= =======
+0      ``scan_in[0]``, ``scan_out[0]`` ``clk``      1,025      the inverse of the bit shifted in route-2
+1 to 6 ``scan_in[k]``, ``scan_out[k]`` ``clk``      1,026 each the bit shifted in                route-2
+7      ``scan_in[7]``, ``scan_out[7]`` ``ring_clk`` 256        the bit shifted in                route-2
+====== =============================== ============ ========== ================================= =======
+
+Hand-off views
+--------------
+
+``make views`` builds the final database through all stages and writes the views below from it. Each corner is written
+in a separate OpenROAD session, so that each Liberty view holds only the cells of that corner. The views carry the
+functional constraints with the clock tree propagated. They leave out the driving cells of the SDC, because a timing
+model would otherwise count the driver of the clock port into each arc.
+
+============ ============================================================== ==================================================
+view         files under ``build/flow``                                     written by
+============ ============================================================== ==================================================
+GDS          ``final.gds``                                                  the finish stage, after fill
+DEF          ``final.def``                                                  the finish stage
+LEF abstract ``views/pawpaw_cpe.lef``                                       ``write_abstract_lef``, slow session
+Liberty      ``views/pawpaw_cpe_slow.lib``, ``views/pawpaw_cpe_fast.lib``   ``write_timing_model``, one session a corner
+netlist      ``views/pawpaw_cpe.v``                                         ``write_verilog`` without fill cells, slow session
+SPEF         ``views/pawpaw_cpe_slow.spef``, ``views/pawpaw_cpe_fast.spef`` OpenRCX with the platform's extraction rules
+SDC          ``views/pawpaw_cpe.sdc``                                       ``write_sdc`` of the functional constraints
+============ ============================================================== ==================================================
+
+Note these points when using the views:
+
+- The GDS holds the eight ``fakeram_256x128`` cells empty, because the kit has no layout for them. The SRAM layout is
+  merged at chip level.
+- One set of extraction rules serves both corners, and the two SPEF files hold the same parasitics.
+- The SDC covers ``func`` mode only. Scan shift is constrained by ``constraints/shift.sdc``.
+- Timing through the SRAMs rests on the typical SRAM view of the kit and is an estimate at both corners.
+
+The ECO stage of the frozen flow has not completed, and ``make views`` cannot finish until it does. The views of
+route-2 were written with ``make finish-routed`` and ``make views-final``, which finish the routed database without
+that stage.
+
+Kit update
+----------
+
+After sign-off of the frozen design a late kit release makes two changes, which the block absorbs as an ECO on its frozen
+database:
+
+- It bans the full-adder, half-adder and majority cells and the half-drive XOR and XNOR cells on every Vt (``FAx1``,
+  ``HAxp5``, ``MAJIxp5``, ``MAJx2``, ``MAJx3``, ``XOR2xp5``, ``XNOR2xp5``). Each banned instance is replaced.
+- It raises wire capacitance on M1 to M7 by 12%. M8, M9 and all resistances stay as they were.
+
+============================================= ======================================= =======
+item                                          value                                   run
+============================================= ======================================= =======
+banned instances in the frozen final database 5,311, all ``MAJx2``                    route-2
+of them LVT                                   5,208                                   route-2
+of them SLVT                                  103                                     route-2
+setup reserve for the update                  30 ps planned, none left (WNS -4.75 ps) route-2
+============================================= ======================================= =======
+
+The ECO keeps the outline, the pins and the SRAM placement, and apart from the banned cells and their replacements it
+adds, removes or moves at most 10% of the standard-cell instances. The chip floorplan and the pins of the LEF abstract
+therefore stay valid. The netlist, Liberty, SPEF, GDS and DEF all change, and the added capacitance makes the block
+slower. Once the ECO is closed, only views written from the ECO database are to be used, never mixed with views of the
+frozen database. ``make views-eco`` writes that set under ``build/eco/views`` with the kit's extraction rules. At route-2
+no ECO database exists yet.
