@@ -1,0 +1,94 @@
+include = "signoff/pawpaw_cpe.limits.toml"
+name = "pawpaw_cpe-eco"
+design = "design.json"
+patience = 4
+
+# The ECO netlist is proved against the frozen synthesis, since the kit update
+# leaves the function as it was.
+[files]
+synth = "build/flow/synth.v"
+odb = "build/eco/final.odb"
+gds = "build/eco/final.gds"
+
+# Every corner extracts with the updated rules, which carry the 12% on M1 to M7.
+[[corner]]
+name = "SS"
+rcx = "build/kit/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+rcx = "build/kit/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+rcx = "build/kit/rcx_patterns.rules"
+
+# The start is the copy of the frozen final database that the ECO was made from.
+[frozen]
+start = "build/eco/frozen_final.odb"
+keep = ["ports", "pins", "pin_order", "outline"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Scan ports in functional mode carry no traffic; they keep the budget of the clock that shifts them.
+[[timing.port]]
+name = "scan_in[7]"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 8
+
+[[timing.port]]
+name = "scan_out[7]"
+modes = ["func"]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 8
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 8
+
+# Power from the workload run. On that run each SRAM's Liberty view already gives
+# 3.11 mW (run route-2, 2.98 mW internal and 0.13 mW leakage), which covers the 3 mW of
+# an active SRAM that the IR-drop limit asks for, so nothing is added on top.
+[power]
+mode = "func"
+workload = "test=workload"
+macro_mw.fakeram_256x128 = 0.0
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched by the physical flow"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_cdc.request", "u_config_cdc.acknowledge"]
+reason = "four-phase request and acknowledge of the configuration fetch, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_cdc.config_held_ring", "u_config_cdc.status_held"]
+reason = "held data registers, loaded only on a new request and sampled after the synchronised acknowledge or request"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "outside reset pins, each into its own domain's reset synchroniser"
