@@ -133,7 +133,7 @@ include scripts/clock.mk
 include eco/eco.mk
 
 # Skew and insertion bounds of the clock tree, from the specification's clock section.
-CLOCK_BOUNDS := --max-skew-ps clk=150 --max-insertion-ps clk=500 --max-skew-ps ring_clk=50 --max-insertion-ps ring_clk=300
+CLOCK_BOUNDS := --max-skew-ps clk=50 --max-insertion-ps clk=500 --max-skew-ps ring_clk=50 --max-insertion-ps ring_clk=300
 
 # SIGN-OFF
 # Every stage to GDS and the hand-off views, then the whole sign-off run and

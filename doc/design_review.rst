@@ -90,3 +90,72 @@ with the reference model.
 The budgets were recomputed against the plan (update cycles at three, four and five lanes, the slot, the update loop, the
 outline, the SRAM row and the south-edge pins) and held. IR drop and the setup reserve for the kit update were not estimated
 from the plan, because it gives no strap sizes or path figures. They are measured on the layout.
+
+Layout review
+-------------
+
+The records, scripts and pictures of run route-2 were read against the specification after its first whole sign-off run.
+No flow was run for the review itself. Each finding names the run or check that covers its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 36 14
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - L1
+     - serious
+     - The clock-tree stage removed the tree builder's padding and balanced only by delaying gated branches, so lanes 0 and 2
+       and the replica branch stayed 30 to 60 ps late. ``clk`` skew was 119.2 ps over 7,189 clock pins, and hold repair after
+       the tree took 3,076 buffers.
+     - Every net of registers and SRAM clock pins is delayed to the latest one, at the highest node of the tree that the nets
+       below allow. Registers on nets shared with tree buffers get a leaf buffer of their own. The bound is now 50 ps.
+     - run route-3, ``make check-clock``
+   * - L2
+     - serious
+     - Setup was repaired to exactly 0 ps at placement, with SLVT at 2.7% of 25% allowed, so nothing was left for the 30 ps kit
+       update reserve.
+     - Setup margins of 40 ps at placement and after the tree and 15 ps on the global routes, derived in the specification's
+       clock section. Repair may swap to SLVT.
+     - run route-3, ``slack``
+   * - L3
+     - serious
+     - Hold at the antenna SRAMs' ``wd_in`` pins passed at global route and ended at -12.0 ps after detailed routing. Shift
+       hold from ``rst_n`` into the reset synchroniser ended at -22.7 ps, because shift hold was repaired on placement
+       estimates only.
+     - Hold margins of 15 ps after the tree and 20 ps on the global routes, in both modes.
+     - run route-3, ``slack``
+   * - L4
+     - moderate
+     - Two scan chain ends in lane 2 were clocked 70.6 ps from the mean arrival, against 45.2 ps allowed.
+     - The stitch takes each chain's first and last flop from the main clock tree, besides the balance of L1.
+     - run route-3, ``clocks``
+   * - L5
+     - serious
+     - The ECO stage stopped four times on DRT-1231, at scan inputs of flops that it had not touched, 25 to 40 minutes each.
+     - On DRT-1231 the ECO routing removes every signal wire and routes the die again from the incremental global route's
+       guides, which always completes. The path taken is written with the stage's outputs.
+     - run route-3 records which path its ECO took
+   * - L6
+     - moderate
+     - The power setting added 3 mW to each SRAM's Liberty power of about 3.1 mW, so the SRAMs were counted at 48.9 mW.
+     - Nothing is added: the Liberty figure on the workload already counts each SRAM at about 3 mW.
+     - run route-3, ``power`` and ``ir``
+   * - L7
+     - minor
+     - The update-loop assertion fired before the first reset in a random-start RTL simulation.
+     - The assertion waits until reset has acted once. Its bound of 24 cycles is unchanged.
+     - ``rtl`` and ``gatesim`` of run route-3
+   * - L8
+     - minor
+     - ``make ci`` took 48 minutes, with every step one after the other, and ended on a fixed pass line.
+     - The function checks run beside the flow, and the summary lists each step's result and time.
+     - the CI run of the landing
+   * - L9
+     - minor
+     - The placement picture had no key from colours to units.
+     - The picture carries a key beside the die.
+     - the placement picture of run route-3

@@ -230,8 +230,17 @@ gates behind ``cpe_clock_gate`` switch each lane, the replica generator, the COR
 ``scan_en``.
 
 The tree is measured over every register clock pin and every SRAM clock pin, gated branches included, at the slow corner.
-We hold ``clk`` to 150 ps of skew and 500 ps of insertion delay, and ``ring_clk`` to 50 ps and 300 ps. At 150 ps, a path from the
-latest branch to the earliest loses at most a sixth of the ``clk`` period to skew.
+After the tree builder, the clock-tree stage delays every net of registers and SRAM clock pins to the latest such net, with
+BUFx4 chains placed as high in the tree as the nets below allow. Delay in front of a clock gate is shared by every path inside
+its branch, so it costs no OCV between them. One BUFx4 adds about 25 ps, so the nets' mean arrivals land within about 30 ps of
+each other, and the registers of one net spread by about 10 ps more. We therefore hold ``clk`` to 50 ps of skew. The latest net
+sets the insertion delay, about 450 ps in the placed trials, and we hold it to 500 ps. ``ring_clk`` is held to 50 ps and 300 ps.
+
+Repair leaves margins for what the later stages lose. From placement to the tree, run route-2 lost 9 ps of setup, so placement
+and the clock-tree stage repair setup with 40 ps of margin. Global-route estimates read 31 ps worse than the extracted detailed
+route, so repair on the global routes keeps 15 ps, which is expected to leave about 45 ps after routing and covers the 30 ps
+kept for the kit update. Hold at the SRAM inputs lost 17 ps from global to detailed route, so hold is repaired with 15 ps after the
+tree and 20 ps on the global routes, in both modes.
 
 Resets
 ------

@@ -112,3 +112,4 @@ signoff-eco: $(ECO)/final.gds views-eco
 	$(MAKE) --no-print-directory check-eco check-eco-fault
 	$(MAKE) --no-print-directory check-four-state check-scan check-targets check-clock check-faults check-clock-fault \
 	  $(ECO_OWN_CHECKS)
+include eco/kit_faults.mk

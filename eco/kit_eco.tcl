@@ -1,0 +1,186 @@
+set threads [thread_count]
+source [file dirname [file dirname [file normalize [info script]]]]/flow/backend.tcl
+set_thread_count $threads
+set ::clock_tree_built 1
+source $project_root/eco/kit_procs.tcl
+set map_file [expr {[info exists ::env(ECO_CELL_MAP)] ? $::env(ECO_CELL_MAP) : "$project_root/eco/cell_map.tcl"}]
+source $map_file
+
+# CELL MAP
+check_cell_map $cell_map $dont_use_cells
+dict for {banned form} $cell_map {
+  puts "ECO rule [describe_form $banned $form]"
+}
+
+# BANNED INSTANCES
+set start $::env(ECO_START)
+load_design $start
+set_clock_wire_rc
+set block [ord::get_db_block]
+set file [open $::env(KIT_DIR)/banned_cells.txt]
+set banned_masters {}
+foreach name [split [string trim [read $file]]] {
+  dict set banned_masters $name 1
+}
+close $file
+set banned {}
+set banned_counts {}
+set missing {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $banned_masters $master]} continue
+  if {![regexp {^(\w+)_ASAP7_75t_\w+$} $master -> base] || ![dict exists $cell_map $base]} {
+    lappend missing "[$inst getName] ($master)"
+  }
+  lappend banned $inst
+  dict incr banned_counts $master
+}
+dict for {master count} $banned_counts {
+  puts "ECO banned $master $count"
+}
+if {[llength $missing]} {
+  error "no replacement for [llength $missing] banned instances, among them [join [lrange $missing 0 4] {, }]"
+}
+
+# STARTING TIMING
+# Extraction re-encodes the routed wires and drops the router's patches, so
+# the frozen database is extracted and timed in sessions of their own, one a
+# mode, and this session only reads the result.
+set start_spef $build_dir/eco_start.spef
+time_mode func $start $start_spef eco_start 1
+time_mode shift $start $start_spef eco_start
+
+read_spef -corner slow $start_spef
+read_spef -corner fast $start_spef
+puts [format "ECO start: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene fast]]
+
+# FILL AND ROUTER START
+# Fillers and decaps go back in the finish stage.
+remove_fillers
+source $flow_dir/eco_route.tcl
+eco_route_start
+set frozen [instance_state $block]
+
+# REPLACEMENT
+set replaced {}
+set rules {}
+foreach inst $banned {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  regexp {^(\w+)_ASAP7_75t_\w+$} $master -> base
+  set cells [replace_instance $inst [dict get $cell_map $base]]
+  set masters {}
+  foreach cell $cells {
+    lappend masters [[$cell getMaster] getName]
+    dict set replaced [$cell getName] $name
+  }
+  dict incr rules "$master -> [join $masters { + }]"
+}
+dict for {rule count} $rules {
+  puts "ECO replaced $rule: $count"
+}
+
+# REPAIR
+# The extraction has no wires for the pins of the new cells. With placement
+# as the source, the electrical repair estimates each net that lacks
+# parasitics and keeps the extraction of every other net. The global route
+# cannot be the source here, because its trees of nets taken from the
+# detailed route are incomplete (RSZ-0074). Timing repair on a routed
+# database estimates the nets it changes from the incremental global route.
+set replaced_state [instance_state $block]
+est::set_parasitics_src placement
+repair_design
+record_mode eco_design_repair
+repair_timing -setup -repair_tns 100 -max_passes 4
+repair_timing -hold -hold_margin 5
+
+# Shift paths are held off in the functional mode, so their hold is repaired
+# against the shift SDC too. The functional exceptions on the reset ports
+# would outlast it and hide the shift hold check on rst_n, so they go first.
+unset_path_exceptions -from [get_ports {rst_n ring_rst_n}]
+unset_path_exceptions -hold -from [get_ports {rst_n ring_rst_n}]
+source $project_root/constraints/shift.sdc
+repair_timing -hold -hold_margin 5
+source $project_root/constraints/$sdc_mode.sdc
+record_mode eco_repair
+
+set repaired_state [instance_state $block]
+set added 0
+set resized 0
+set removed 0
+dict for {name state} $repaired_state {
+  if {![dict exists $replaced_state $name]} {
+    incr added
+  } elseif {[lindex [dict get $replaced_state $name] 0] ne [lindex $state 0]} {
+    incr resized
+  }
+}
+dict for {name state} $replaced_state {
+  if {![dict exists $repaired_state $name]} { incr removed }
+}
+puts "ECO repair: $added cells added, $resized resized, $removed removed"
+
+# LEGALISATION
+# Cells that kept their master and place are locked, so only new and resized
+# cells move.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $frozen $name] && [dict get $frozen $name] eq [dict get $repaired_state $name]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+check_placement
+global_connect
+
+# Changes against the frozen database. Replacements are counted apart from
+# every other added, removed, resized or moved standard cell.
+set final_state [instance_state $block]
+set moved 0
+foreach inst $changed {
+  set name [$inst getName]
+  if {[lrange [dict get $final_state $name] 1 2] ne [lrange [dict get $repaired_state $name] 1 2]} { incr moved }
+}
+set others 0
+set standard 0
+dict for {name state} $frozen {
+  set master [[ord::get_db] findMaster [lindex $state 0]]
+  if {[$master isBlock] || [string match TAPCELL* [lindex $state 0]]} continue
+  incr standard
+  if {[dict exists $replaced $name]} continue
+  if {![dict exists $final_state $name] || [dict get $final_state $name] ne $state} { incr others }
+}
+dict for {name state} $final_state {
+  if {![dict exists $frozen $name] && ![dict exists $replaced $name]} { incr others }
+}
+puts "ECO [llength $changed] cells new or resized, $moved of them moved by legalisation"
+puts [format "ECO other changes: %d of %d frozen standard cells (%.2f%%)" $others $standard [expr {100.0 * $others / $standard}]]
+
+# REROUTE
+set stop_before_detail [expr {[info exists ::env(ECO_STOP_BEFORE_DETAIL)] && $::env(ECO_STOP_BEFORE_DETAIL)}]
+if {$stop_before_detail} {
+  global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
+  save_design eco_global_route
+  puts "ECO stopped before detailed routing, eco_global_route.odb saved"
+  exit
+}
+eco_route_finish $changed
+set drc_count [drt::detailed_route_num_drvs]
+save_design eco_route
+
+# EXTRACTED TIMING
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/eco_route.spef
+read_spef -corner slow $build_dir/eco_route.spef
+read_spef -corner fast $build_dir/eco_route.spef
+report_corners eco_route
+report_stage eco_route
+record_stage eco_route 0 $drc_count
+record_mode eco_route
