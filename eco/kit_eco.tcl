@@ -170,7 +170,11 @@ if {$stop_before_detail} {
   puts "ECO stopped before detailed routing, eco_global_route.odb saved"
   exit
 }
-eco_route_finish $changed
+# The replacements are spread over the whole die, so an incremental route
+# would rework most of it and could meet DRT-1231 late in its run. The die is
+# routed again from the incremental global route's guides instead, which
+# takes about as long as the frozen detailed route and always completes.
+eco_route_finish $changed {} full
 set drc_count [drt::detailed_route_num_drvs]
 save_design eco_route
 
