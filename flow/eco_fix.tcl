@@ -25,7 +25,7 @@ puts "ECO [llength $clock_nets] clock nets changed for port registers"
 if {$setup_wns >= 0 && $hold_wns >= 0 && $shift_hold_wns >= 0 && ![llength $clock_nets]} {
   puts "ECO no violation, routed database kept"
   save_design route_eco
-  return
+  exit
 }
 
 # REPAIR
