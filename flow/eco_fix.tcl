@@ -11,7 +11,16 @@ read_spef -corner fast $build_dir/route.spef
 record_stage eco_start 0
 set setup_wns [sta::worst_slack -max -scene slow]
 set hold_wns [sta::worst_slack -min -scene fast]
-source $project_root/constraints/shift.sdc
+# Sourcing one SDC over another keeps the first one's exceptions, and the
+# functional false hold path from the reset ports would hide the shift
+# check on rst_n, so the exceptions go first.
+proc shift_constraints {} {
+  global project_root
+  unset_path_exceptions -from [get_ports {rst_n ring_rst_n}]
+  unset_path_exceptions -hold -from [get_ports {rst_n ring_rst_n}]
+  source $project_root/constraints/shift.sdc
+}
+shift_constraints
 set shift_hold_wns [sta::worst_slack -min -scene fast]
 source $project_root/constraints/$sdc_mode.sdc
 puts [format "ECO start: setup %.1f ps, hold %.1f ps, shift hold %.1f ps" $setup_wns $hold_wns $shift_hold_wns]
@@ -38,7 +47,7 @@ repair_timing -hold -hold_margin 5
 
 # Shift paths are held off in the functional mode, so their hold is repaired
 # against the shift constraints too, as in the clock-tree stage.
-source $project_root/constraints/shift.sdc
+shift_constraints
 repair_timing -hold -hold_margin 5
 source $project_root/constraints/$sdc_mode.sdc
 
