@@ -137,11 +137,13 @@ CLOCK_BOUNDS := --max-skew-ps clk=50 --max-insertion-ps clk=500 --max-skew-ps ri
 
 # SIGN-OFF
 # Every stage to GDS and the hand-off views, then the whole sign-off run and
-# the project's own checks, which read that run's bench logs.
+# the project's own checks, which read that run's bench logs, then the same for
+# the kit-update ECO built on the final database.
 .PHONY: signoff
 signoff: $(FLOW)/final.gds views
 	signoff run signoff/pawpaw_cpe.toml -j $(THREADS) --out build/signoff/pawpaw_cpe
 	$(MAKE) --no-print-directory check-four-state check-scan check-targets check-clock check-faults check-clock-fault
+	$(MAKE) --no-print-directory signoff-eco
 
 # TESTS
 # make ci is the repository's test command, which CI runs on every landing.

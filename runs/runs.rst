@@ -14,10 +14,12 @@ route-1     58b7c9c  global route   -120.3     -16,464   +2.7       0        n/a
 synth-2     204a9b0  synthesis      +64.0      0         n/a        n/a      n/a    107,499      12,418
 place-2     204a9b0  placement      0.0        0         -9.1       n/a      n/a    108,330      13,266
 route-2     204a9b0  GDS, sign-off  -4.75      -19       -12.0      0        0      113,628      13,876
+route-3     204a9b0  GDS, sign-off  +9.05      0         +8.9       0        0      119,605      14,330
+route-3-eco 204a9b0  kit ECO route  -7.7       -23       +6.3       0        0      119,610      14,563
 =========== ======== ============== ========== ========= ========== ======== ====== ============ =======================
 
 Records: ``synth-place-1.rst`` (the first full-size netlist and why it missed), ``route-1.rst`` (clock tree and
 global route of place-1), ``place-2.rst`` (the products split into their own modules), ``route-2.rst`` (clock tree,
-routing, the ECO stage that did not complete, and the first whole sign-off run) and ``mutants.rst`` (the surviving
-mutants). ``route-2.png`` is the route-2 GDS, drawn by ``flow/route_image.py``, and ``placed.png`` the place-2 layout,
+routing, the ECO stage that did not complete, and the first whole sign-off run) ``route-3.rst`` (the balanced tree, the margins and the kit-update ECO's route) and ``mutants.rst`` (the surviving
+mutants). ``route-2.png`` is the route-2 GDS, drawn by ``flow/route_image.py``, ``route-3.png`` the route-3 GDS, and ``placed.png`` the route-3 placement with its key,
 drawn by ``flow/report.tcl`` and ``flow/layout_image.py``.

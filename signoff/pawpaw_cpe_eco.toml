@@ -65,7 +65,6 @@ load_ff = 8
 [power]
 mode = "func"
 workload = "test=workload"
-macro_mw.fakeram_256x128 = 0.0
 
 [[macro]]
 name = "fakeram_256x128"

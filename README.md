@@ -7,66 +7,73 @@ phase on a 64-bit AXI4-Stream, with the earliest present path flagged. A byte-wi
 instances of a radio's positioning unit. The block is one flat level, `pawpaw_cpe`, on ASAP7 at 1,105.92 MHz (904.2 ps) at
 the slow corner, with eight 256x128 SRAMs.
 
-![Routed layout of pawpaw_cpe, run route-2: eight SRAMs along the north edge, logic below](runs/route-2.png)
+![Routed layout of pawpaw_cpe, run route-3: eight SRAMs along the north edge, logic below](runs/route-3.png)
 
-The picture is the final GDS of run route-2 (265.68 by 177.12 um).
+The picture is the final GDS of run route-3 (265.68 by 177.12 um).
 
 ## Targets and results
 
-Figures come from commit 204a9b0 (RTL) and run route-2 (`runs/route-2.rst`), made with the stages of commit 8f82474
-through detailed routing and `make finish-routed`; the ECO stage did not complete. Its whole `signoff run` ended
-SIGNOFF FAIL with two checks failing (slack and clocks), whose items now stand in `signoff/pending`.
-Other run names are those of `runs/runs.rst`; "bench" is `signoff run --only design,bench`.
+Figures come from run route-3 (`runs/route-3.rst`): RTL of commit 204a9b0 with the update-loop assertion gated on reset
+(no cell changes), built from synthesis to GDS and views by `make views` with the stages of commit 6897553, and its whole
+`signoff run` with `--record` (commit 6897553 with the power setting fixed; routing, power and ir were run again with
+`--only` after the first run's routing check was stopped by the machine's memory limit and its power settings were
+refused). The kit-update ECO figures come from `make eco` on that database (route-3-eco, commit 4bc1743 for `eco/`).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| clock `clk` at the slow corner, setup | 904.2 ps, WNS >= 0 | WNS -4.75 ps, 6 endpoints (extracted, routed) | route-2 |
-| hold at the fast corner | WNS >= 0 | -12.0 ps functional, -22.7 ps shift (`rst_n`) | route-2 |
-| port registers near the mean clock arrival | 5% of the period (45.2 ps) | 70.6 ps, two scan chain ends | route-2 |
-| clock skew, registers and SRAMs | 150 ps (specification) | 119.2 ps slow, 69.6 ps fast; insertion 414 ps | route-2 |
-| slot throughput, four antennas, N = 1,024, four paths, three sweeps | 552,960 cycles | 440,029 cycles | bench, workload |
-| path update at N = 1,024 | 1,024 x 8 + 1,100 = 9,292 cycles | 9,161 cycles | bench, workload |
-| update loop, last subcarrier into the lanes to first replica word | 24 cycles | 20 cycles (assertion bound 24 passes in every run) | bench |
-| standard cells | about 50,000 (estimate); 100,000 planned in the limits | 107,499 synthesised, 113,628 routed | synth-2, route-2 |
-| SLVT share | 25% | 2.7% | route-2 |
-| outline and starting utilisation | 3:2 at 53% | 265.68 x 177.12 um, 53.0% at floorplan, 56.3% routed | route-2 |
-| static IR drop, 3 mW for each SRAM | 3% per rail | 1.13% (7.9 mV), fed at the M9 pins | route-2 |
-| power on the workload | none | 85.5 mW, 48.9 mW of it in the SRAMs | route-2 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | route-2 |
-| coverage | 90% of lines and branches | passes | route-2 |
-| router markers, DRC deck, LVS | none beyond a stock block's | 0; deck passes on 98 of 486 windows; LVS passes | route-2 |
-| setup reserve for the kit update | 30 ps | none (-4.75 ps) | route-2 |
+| clock `clk` at the slow corner, setup | 904.2 ps, WNS >= 0 | +9.05 ps (extracted, routed), `u_peak` squarer | route-3 |
+| setup reserve for the kit update | 30 ps | +9.05 ps; 7 endpoints under 30 ps | route-3 |
+| hold at the fast corner, functional | WNS >= 0 | +8.9 ps | route-3 |
+| hold, shift mode | WNS >= 0 | -13.8 ps (SS), -12.1 ps (FF), 2 endpoints `rst_n` into the reset synchroniser | route-3 |
+| slew at the fast corner | Liberty's 0.32 ns | 10 pins of `u_stream_in` up to 0.3303 ns | route-3 |
+| port registers near the mean clock arrival | 5% of the period (45.2 ps) | passes (403 port registers within 18.6 ps) | route-3 |
+| clock skew, registers and SRAMs | 50 ps (specification) | 45.3 ps slow, 27.6 ps fast; insertion 426.9 ps | route-3 |
+| slot throughput, four antennas, N = 1,024, four paths, three sweeps | 552,960 cycles | 440,029 cycles | route-3, bench |
+| path update at N = 1,024 | 9,292 cycles | 9,161 cycles | route-3, bench |
+| update loop | 24 cycles | 20 cycles | bench |
+| standard cells | about 50,000 (estimate); 100,000 planned in the limits | 107,491 synthesised, 119,605 placed | route-3 |
+| SLVT share | 25% | 3.8% | route-3 |
+| outline and utilisation | 3:2 at 53% | 265.68 x 177.12 um, 57.3% routed | route-3 |
+| static IR drop, each SRAM at its Liberty figure (3.1 mW) | 3% per rail | 0.89% (6.2 mV), fed at the M9 pins | route-3 |
+| power on the workload | none | 63.6 mW, 24.9 mW of it in the SRAMs | route-3 |
+| router markers, DRC deck, LVS | none beyond a stock block's | 0; deck passes on 98 of 486 windows; LVS passes | route-3 |
+| kit update: banned instances | none | 0 of 5,311 left (MAJx2, MAJx3 replaced by OA222x2) | route-3-eco |
+| kit update: other changes | 10% of standard cells | 7 of 119,605 (0.01%) by the stage's count | route-3-eco |
+| kit update: setup and hold after the ECO's route | WNS >= 0 | -7.7 ps setup (slow), +6.3 ps hold (fast), extracted with +12% | route-3-eco |
 
 ## Status
 
-Nothing is signed off. The RTL is frozen at 204a9b0 with the outline above (specification, RTL freeze). The whole
-`signoff run` on the routed database of route-2 passes 26 checks (among them equiv, rtl, gatesim, routing, drc, lvs,
-power and ir) and fails slack and clocks, listed in `signoff/pending`.
+Nothing is signed off. The whole `signoff run` of route-3 passes lock, size, design, structure, bench, crossings,
+coverage, equiv, placement, grid, parasitics, corners, lvs, macros, constrained, exceptions, sdc, gatesim, drc, mutants,
+rtl and goals, and routing, power and ir in the `--only` rerun. It fails slack (shift-mode hold on `rst_n`) and
+electrical (fast-corner slew on one `u_stream_in` net), both in `signoff/pending`. Its clocks check failed only on the
+pending row for port skew, which no longer fails and has been removed. `make signoff` has not been run through from a
+clean checkout; every stage of route-3 was rebuilt by make in one sequence from synthesis.
 
-Closed:
-- the specification, interface note and design review, with the reference model and a ten-run self-checking bench that
-  passes on the RTL and on the synthesised and final netlists from random and all-ones starts;
-- synthesis, floorplan, power grid, taps, scan swap, placement, chain stitching, clock tree, global and detailed routing
-  (no overflow, no router marker), fill and GDS;
-- the project's own checks on the final database: scan shift through all eight chains, four-state reset check, SLVT
-  share, utilisation and cycle targets, and the clock tree's skew and insertion, each seen failing on its bad input.
+Closed in route-3:
+- the clock tree: every net of registers and SRAM clock pins is delayed to the latest one, so `clk` skew fell from
+  119.2 ps to 45.3 ps and setup after the tree from -101.2 ps to +0.4 ps before repair;
+- functional setup and hold, and port skew; the scan chains start and end on flops of the main tree;
+- the SRAM power is counted once (63.6 mW in all, against 85.5 mW when 3 mW was added on top of Liberty);
+- own checks on the final database: scan shift through all eight chains, four-state reset check and the clock tree
+  (skew 45.3 ps, insertion 426.9 ps), each with its fault target.
 
 Open:
-- setup (-4.75 ps), functional hold (-12.0 ps, SRAM write data), shift-mode hold (-22.7 ps, `rst_n`) and two scan chain
-  ends 70.6 ps from the mean clock arrival. The ECO stage that repairs them (`make eco_fix`) stopped twice in detailed
-  routing on DRT-1231, a scan input left without an access point, so the GDS was finished without it. A third try
-  stopped the same way because its retry could not read the pin's name; the stage now reads it from the router's
-  output and retries with that pin's net routed afresh. A fourth try did retry, met a second such pin, and had not
-  finished when the session ended;
-- the DRC deck ran on 98 of the die's 486 windows, as the sign-off command draws them;
-- the cell count is about twice the 50,000 estimate (each product and squarer sits in its own module, and the squarers
-  take 15,000 cells); `LANES` stays at 4, the smallest count at which three sweeps fit in a slot;
-- the gated lane branches of the clock tree arrive 30 to 60 ps after the ungated flops, and hold repair after the tree
-  inserts about 3,100 buffers;
-- no setup margin is left for the kit update (30 ps kept in the plan); the kit-update ECO is not started;
-- the six surviving mutants of the default draw cannot be seen at the ports (`runs/mutants.rst`);
-- the update-loop assertion fires before the first reset in an RTL simulation that starts from random register values;
-  the bench starts from zeros, and gate-level runs carry no assertions.
+- shift-mode hold from `rst_n` (-13.8 ps): the flow's shift repair sourced the shift SDC over the functional one, whose false
+  hold path on the reset ports stayed in force, so it never saw this path. The ECO stage (`make eco_fix`) now removes those
+  exceptions first; it has not been rerun on route-3;
+- slew at the fast corner on one BUFx10 net of 75 loads in `u_stream_in` (10 ps over);
+- the 30 ps setup reserve: detailed routing gained 5.6 ps over global route, not the 31 ps of route-2, so setup ended at
+  +9.05 ps in the peak unit's squarer;
+- hold repair inserted 9,071 buffers with the new margins, against about 3,260 in route-2;
+- the kit-update ECO (`make eco`) replaced all 5,311 banned instances and routed the die from its guides with no marker,
+  but its extracted setup is -7.7 ps under the +12% capacitance and its finish stage (fill, GDS) was stopped by the
+  memory limit while a sign-off rerun shared the machine, so `pawpaw_cpe-eco` has no sign-off run, no views and no
+  account yet; DRC on further seeds and release 1.0 are not started;
+- `check-targets` and the fault checks were not rerun on route-3; `make ci` in its new form has not run in full (about
+  40 minutes expected, most of it timing-driven global placement);
+- the cell count is about twice the 50,000 estimate; the six surviving mutants of the default draw are traced in
+  `runs/mutants.rst`.
 
 ## Using the repository
 
@@ -80,10 +87,12 @@ ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KL
 | `make cts`, `make global_route`, `make route`, `make eco_fix`, `make finish` | clock tree, global route, detailed route, the ECO stage on the routed database, then fill, GDS and extraction |
 | `make views` | hand-off views from the final database: LEF, Liberty for each corner (one session each), netlist, SPEF, SDC |
 | `make finish-routed`, `make views-final` | fill, GDS and views from the routed database without the ECO stage, as run route-2 was finished |
-| `make signoff` | every stage to GDS, the hand-off views, the whole `signoff run` and the project's own checks; it needs the ECO stage, which has not yet completed |
+| `make signoff` | every stage to GDS, the hand-off views, the whole `signoff run` and the project's own checks, then the same for the kit-update ECO |
+| `make kit`, `make eco`, `make views-eco`, `make signoff-eco` | the kit update into `build/kit`, the ECO on the frozen final database, its views and its sign-off with `check-eco` |
 | `python3 -m model.gen_vectors` | rewrites the bench's vectors in `tests/cases/` from the reference model |
 
-`make ci` took 48 minutes in a run from a fresh clone of commit 8f82474 with an empty HOME, most of it in the
-timing-driven global placement, against an aim of 20.
+`make ci` took 48 minutes in a run from a fresh clone of commit 8f82474 with an empty HOME, with every step one after the
+other. It now runs the function checks beside the flow and ends on a list of what ran; about 40 minutes are expected,
+most of it in the timing-driven global placement, against an aim of 20.
 `build/` holds every generated file and is not committed. Documents: `doc/spec.rst` (the specification, with floorplan and
 clocking), `doc/interface.rst` (ports, streams, register ring, resets), `doc/design_review.rst`, and the run records in `runs/`.
