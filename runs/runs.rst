@@ -20,6 +20,6 @@ route-3-eco 204a9b0  kit ECO route  -7.7       -23       +6.3       0        0  
 
 Records: ``synth-place-1.rst`` (the first full-size netlist and why it missed), ``route-1.rst`` (clock tree and
 global route of place-1), ``place-2.rst`` (the products split into their own modules), ``route-2.rst`` (clock tree,
-routing, the ECO stage that did not complete, and the first whole sign-off run) ``route-3.rst`` (the balanced tree, the margins and the kit-update ECO's route) and ``mutants.rst`` (the surviving
+routing, the ECO stage that did not complete, and the first whole sign-off run), ``route-3.rst`` (the balanced tree, the margins and the kit-update ECO's route) and ``mutants.rst`` (the surviving
 mutants). ``route-2.png`` is the route-2 GDS, drawn by ``flow/route_image.py``, ``route-3.png`` the route-3 GDS, and ``placed.png`` the route-3 placement with its key,
 drawn by ``flow/report.tcl`` and ``flow/layout_image.py``.
