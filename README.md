@@ -55,8 +55,8 @@ Closed in route-3:
   119.2 ps to 45.3 ps and setup after the tree from -101.2 ps to +0.4 ps before repair;
 - functional setup and hold, and port skew; the scan chains start and end on flops of the main tree;
 - the SRAM power is counted once (63.6 mW in all, against 85.5 mW when 3 mW was added on top of Liberty);
-- own checks on the final database: scan shift through all eight chains, four-state reset check and the clock tree
-  (skew 45.3 ps, insertion 426.9 ps), each with its fault target.
+- own checks on the final database: scan shift through all eight chains, four-state reset check, targets (SLVT 3.8%,
+  utilisation, cycles) and the clock tree (skew 45.3 ps, insertion 426.9 ps), each seen failing on its bad input.
 
 Open:
 - shift-mode hold from `rst_n` (-13.8 ps): the flow's shift repair sourced the shift SDC over the functional one, whose false
@@ -70,8 +70,7 @@ Open:
   but its extracted setup is -7.7 ps under the +12% capacitance and its finish stage (fill, GDS) was stopped by the
   memory limit while a sign-off rerun shared the machine, so `pawpaw_cpe-eco` has no sign-off run, no views and no
   account yet; DRC on further seeds and release 1.0 are not started;
-- `check-targets` and the fault checks were not rerun on route-3; `make ci` in its new form has not run in full (about
-  40 minutes expected, most of it timing-driven global placement);
+- `make ci` in its new form has not run in full (about 40 minutes expected, most of it timing-driven global placement);
 - the cell count is about twice the 50,000 estimate; the six surviving mutants of the default draw are traced in
   `runs/mutants.rst`.
 
@@ -95,4 +94,4 @@ ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KL
 other. It now runs the function checks beside the flow and ends on a list of what ran; about 40 minutes are expected,
 most of it in the timing-driven global placement, against an aim of 20.
 `build/` holds every generated file and is not committed. Documents: `doc/spec.rst` (the specification, with floorplan and
-clocking), `doc/interface.rst` (ports, streams, register ring, resets), `doc/design_review.rst`, and the run records in `runs/`.
+clocking), `doc/interface.rst` (ports, streams, register ring, resets), `doc/design_review.rst`, `doc/integration.rst` (integration notes), `doc/kit_update.rst` (what the kit update cost), and the run records in `runs/`.
