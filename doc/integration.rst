@@ -9,8 +9,8 @@ macro, ``pawpaw_cpe``, on ASAP7 at 1,105.92 MHz (904.2 ps) at the slow corner (S
 ``fakeram_256x128`` SRAMs. Ports and registers are defined in the Pawpaw-CPE interface note. These notes add what the chip
 needs to place, connect and time the block.
 
-Figures that come from a run name the run in their table. Today that run is route-2, whose database is not signed off
-(see Open timing items). The tables are updated after each new run.
+Figures that come from a run name the run in their table. Today that run is route-3, whose database is not signed off
+(see Open timing items), and route-3-eco for the kit-update ECO on it. The tables are updated after each new run.
 
 Outline and pins
 ----------------
@@ -29,7 +29,7 @@ LEF obstruction                M1 to M9, from (0, 0) to (263.196, 175.595) um
 
 Signal pins sit on the south and west edges only, and the north and east edges carry none. Each pin is a 0.024 by 0.3 um
 shape on the die edge. The stream pins follow the neighbour's pin order, the input stream first, each bus from bit 0 at
-its west end. The positions below are pin centres, read from the DEF of route-2.
+its west end. The positions below are pin centres, read from the DEF of route-3.
 
 ===== ===================================================== === ===== ====================== ====================
 edge  pins, in order                                        dir layer centres (um)           pitch (um)
@@ -89,16 +89,16 @@ In ``func`` mode each reset is bounded to 900 ps from its pin to its synchronise
 synchroniser samples it asynchronously. In ``shift`` mode the tester drives ``rst_n`` and ``ring_rst_n`` in step with the
 clocks, so they are timed like the other inputs.
 
-The clock tree of route-2 gives the insertion delays below, measured from the clock ports. A chip tree that balances the
+The clock tree of route-3 gives the insertion delays below, measured from the clock ports. A chip tree that balances the
 clock pins of the block against other sinks should take the mean as their insertion delay.
 
 ============ ====== ========================= ======== ========= ======== ========= =======
 clock        corner sinks                     min (ps) mean (ps) max (ps) skew (ps) run
 ============ ====== ========================= ======== ========= ======== ========= =======
-``clk``      slow   7,189 registers and SRAMs 294.7    337.1     414.0    119.2     route-2
-``clk``      fast   7,189 registers and SRAMs 166.1    185.4     235.7    69.6      route-2
-``clk``      slow   402 port registers        314.0    322.9     413.7    99.7      route-2
-``ring_clk`` slow   256 registers             122.5    125.2     130.5    7.9       route-2
+``clk``      slow   7,189 registers and SRAMs 381.6    406.2     426.9    45.3      route-3
+``clk``      fast   7,189 registers and SRAMs 201.9    214.7     229.4    27.6      route-3
+``clk``      slow   403 port registers        401.1    413.9     419.7    18.6      route-3
+``ring_clk`` slow   256 registers             143.4    145.8     152.7    9.4       route-3
 ============ ====== ========================= ======== ========= ======== ========= =======
 
 The sign-off run measures the arrival that the port budgets count from, and holds the port registers close to it.
@@ -106,28 +106,34 @@ The sign-off run measures the arrival that the port budgets count from, and hold
 ======================================================================= ====================================== =======
 item                                                                    value                                  run
 ======================================================================= ====================================== =======
-mean ``clk`` arrival that the port budgets count from, slow corner      314.5 ps                               route-2
-mean ``ring_clk`` arrival that the port budgets count from, slow corner 116.5 ps                               route-2
+mean ``clk`` arrival that the port budgets count from, slow corner      380.8 ps                               route-3
+mean ``ring_clk`` arrival that the port budgets count from, slow corner 135.8 ps                               route-3
 spread allowed to port registers round that mean                        5% of the period (45.2 ps for ``clk``)
+``clk`` port register furthest from that mean, slow corner              13.3 ps, in ``u_stream_in``            route-3
 ======================================================================= ====================================== =======
 
-The limits of the specification (section Clocks) for the tree are 150 ps of skew and 500 ps of insertion for ``clk``,
+The limits of the specification (section Clocks) for the tree are 50 ps of skew and 500 ps of insertion for ``clk``,
 and 50 ps and 300 ps for ``ring_clk``.
 
 Open timing items
 ~~~~~~~~~~~~~~~~~
 
-The views of route-2 come from a database with the misses below, which the ECO stage of the frozen flow is meant to
-repair. Chip timing with these views carries them until a new run replaces them.
+The views of route-3 come from a database with the misses below, and there is no other miss. Chip timing with these
+views carries them until a new run replaces them.
 
-============================================ ======== ========================================== =======
-item                                         figure   where                                      run
-============================================ ======== ========================================== =======
-setup, ``func``, slow corner                 -4.75 ps 6 endpoints in ``u_cordic``                route-2
-hold, ``func``, fast corner                  -12.0 ps 36 endpoints, antenna SRAM write data      route-2
-hold, ``shift``                              -22.7 ps ``rst_n`` into the core reset synchroniser route-2
-port register furthest from the mean arrival 70.6 ps  two scan chain ends in lane 2              route-2
-============================================ ======== ========================================== =======
+==================================== ============================= ================================================ =======
+item                                 figure                        where                                            run
+==================================== ============================= ================================================ =======
+hold, ``shift``                      -13.8 ps (SS) / -12.1 ps (FF) ``rst_n`` into the core reset synchroniser,      route-3
+                                                                   2 endpoints
+slew, fast corner, both modes        up to 0.3303 ns against       10 pins of ``u_stream_in`` on one BUFx10 net     route-3
+                                     0.32 ns                       of 75 loads
+setup reserve for the kit update     +9.05 ps against 30 ps        squarer of ``u_peak``, 7 endpoints under 30 ps   route-3
+==================================== ============================= ================================================ =======
+
+The shift-mode repair of route-3 ran with the functional false hold path on the reset ports still in force, so it never
+saw the ``rst_n`` path, and the ECO stage found no violation and kept the routed database. The ECO stage now removes
+those exceptions before its shift check and repair. It has not been rerun on route-3.
 
 Resets
 ------
@@ -156,24 +162,20 @@ connects to them along their length, and the grid of the block carries the suppl
 ====================================================== ============================================= =======
 item                                                   value                                         run
 ====================================================== ============================================= =======
-``VDD`` strap centres                                  x = 8.384 + 21.6 k um, k = 0 to 11            route-2
-``VSS`` strap centres                                  x = 5.184 + 21.6 k um, k = 0 to 11            route-2
+``VDD`` strap centres                                  x = 8.384 + 21.6 k um, k = 0 to 11            route-3
+``VSS`` strap centres                                  x = 5.184 + 21.6 k um, k = 0 to 11            route-3
 supply                                                 0.63 V at the slow corner, 0.7 V typical
 static IR drop limit                                   3% per rail, with 3 mW for each active SRAM
-static IR drop, ``VDD``                                0.71% (4.97 mV), estimate                     route-2
-static IR drop, ``VSS``                                1.13% (7.91 mV), estimate                     route-2
-power on the workload, typical corner                  85.5 mW, 48.9 mW of it in the SRAMs, estimate route-2
-SRAM power counted, each                               6.1 mW                                        route-2
-SRAM power from its Liberty view on the workload, each 3.11 mW                                       route-2
+static IR drop, ``VDD``                                0.61% (4.29 mV), estimate                     route-3
+static IR drop, ``VSS``                                0.89% (6.22 mV), estimate                     route-3
+power on the workload, typical corner                  63.6 mW, 24.9 mW of it in the SRAMs, estimate route-3
+SRAM power from its Liberty view on the workload, each 3.11 to 3.13 mW                               route-3
 ====================================================== ============================================= =======
 
-Power and IR drop are estimates, because the power of the SRAM is only what its Liberty view states. Both are computed on
-the sustained workload of the testbench at the typical corner, and the drop with ideal supplies at the M9 straps.
-
-Note that route-2 counted each SRAM twice, once from its Liberty view and again as a 3 mW addition. The Liberty figure on
-the workload already exceeds the 3 mW that the limit asks for. The sign-off configuration now adds nothing, and the next
-run counts each SRAM at its Liberty figure. The power of route-2 therefore holds 24 mW (eight times 3 mW) that
-the next run will not count, and its IR figures are high for the same reason.
+Power and IR drop are estimates, because the power of the SRAM is only what its Liberty view states. Both are computed
+on the sustained workload of the testbench at the typical corner, and the drop with ideal supplies at the M9 straps.
+Each SRAM is counted once, at its Liberty figure of about 3.1 mW on the workload, which covers the 3 mW that the limit
+asks for.
 
 The drops of the block and of the chip grid add. The figure of the block holds from its M9 straps inward, and the chip
 grid may drop no more than a chip-wide limit less that figure.
@@ -209,14 +211,15 @@ Scan
 ----
 
 Each instance has full scan in eight chains. Chains 0 to 6 shift on ``clk`` and chain 7 on ``ring_clk``, both at 100 MHz
-with ``scan_en`` high. The lengths and polarities below come from the scan shift simulation on the final database.
+with ``scan_en`` high. The lengths and polarities below come from the scan shift simulation on the final database of
+route-3.
 
 ====== =============================== ============ ========== ================================= =======
 chain  pins                            clock        flops      at ``scan_out``                   run
 ====== =============================== ============ ========== ================================= =======
-0      ``scan_in[0]``, ``scan_out[0]`` ``clk``      1,025      the inverse of the bit shifted in route-2
-1 to 6 ``scan_in[k]``, ``scan_out[k]`` ``clk``      1,026 each the bit shifted in                route-2
-7      ``scan_in[7]``, ``scan_out[7]`` ``ring_clk`` 256        the bit shifted in                route-2
+0      ``scan_in[0]``, ``scan_out[0]`` ``clk``      1,025      the inverse of the bit shifted in route-3
+1 to 6 ``scan_in[k]``, ``scan_out[k]`` ``clk``      1,026 each the bit shifted in                route-3
+7      ``scan_in[7]``, ``scan_out[7]`` ``ring_clk`` 256        the bit shifted in                route-3
 ====== =============================== ============ ========== ================================= =======
 
 Hand-off views
@@ -247,9 +250,7 @@ Note these points when using the views:
 - The SDC covers ``func`` mode only. Scan shift is constrained by ``constraints/shift.sdc``.
 - Timing through the SRAMs rests on the typical SRAM view of the kit and is an estimate at both corners.
 
-The ECO stage of the frozen flow has not completed, and ``make views`` cannot finish until it does. The views of
-route-2 were written with ``make finish-routed`` and ``make views-final``, which finish the routed database without
-that stage.
+The views of route-3 were written by ``make views`` from its final database.
 
 Kit update
 ----------
@@ -261,18 +262,23 @@ database:
   ``HAxp5``, ``MAJIxp5``, ``MAJx2``, ``MAJx3``, ``XOR2xp5``, ``XNOR2xp5``). Each banned instance is replaced.
 - It raises wire capacitance on M1 to M7 by 12%. M8, M9 and all resistances stay as they were.
 
-============================================= ======================================= =======
-item                                          value                                   run
-============================================= ======================================= =======
-banned instances in the frozen final database 5,311, all ``MAJx2``                    route-2
-of them LVT                                   5,208                                   route-2
-of them SLVT                                  103                                     route-2
-setup reserve for the update                  30 ps planned, none left (WNS -4.75 ps) route-2
-============================================= ======================================= =======
+============================================================ ========================================== ===========
+item                                                         value                                      run
+============================================================ ========================================== ===========
+banned instances in the frozen final database                5,311                                      route-3
+of them ``MAJx2``, LVT                                       5,149                                      route-3
+of them ``MAJx2``, SLVT                                      160                                        route-3
+of them ``MAJx3``, SLVT                                      2                                          route-3
+banned instances replaced                                    all 5,311, by ``OA222x2`` of the same Vt   route-3-eco
+other standard cells changed, by the ECO stage's count       7 of 119,605 (0.01%)                       route-3-eco
+setup after the ECO's route, slow corner, +12% extraction    -7.7 ps                                    route-3-eco
+hold after the ECO's route, fast corner, +12% extraction     +6.3 ps                                    route-3-eco
+shift-mode hold after the ECO's route                        not measured                               route-3-eco
+============================================================ ========================================== ===========
 
 The ECO keeps the outline, the pins and the SRAM placement, and apart from the banned cells and their replacements it
 adds, removes or moves at most 10% of the standard-cell instances. The chip floorplan and the pins of the LEF abstract
 therefore stay valid. The netlist, Liberty, SPEF, GDS and DEF all change, and the added capacitance makes the block
 slower. Once the ECO is closed, only views written from the ECO database are to be used, never mixed with views of the
-frozen database. ``make views-eco`` writes that set under ``build/eco/views`` with the kit's extraction rules. At route-2
-no ECO database exists yet.
+frozen database. ``make views-eco`` writes that set under ``build/eco/views`` with the kit's extraction rules.
+Route-3-eco has a routed ECO database, but its views and its sign-off run are not yet made.
