@@ -71,3 +71,12 @@ of the same Vt, repaired (5 cells added, 2 resized), legalised 5,318 new or resi
 die again from its guides: 47 minutes, no marker. Extracted with the +12% rules, setup is -7.7 ps at the slow corner and hold
 +6.3 ps at the fast one. Its finish stage was stopped by the memory limit while the sign-off rerun above shared the machine,
 so the ECO has no GDS, views or sign-off run yet.
+
+The finish stage was then run alone (``make views-eco``) and the ECO's whole ``signoff run`` (``--record``) passed 28
+checks, with equiv proving the ECO netlist against the frozen synthesis, frozen, electrical, clocks, drc, lvs, routing,
+power (64.5 mW) and ir (0.89%). It fails one item::
+
+    fail setup/func/SS: -0.007659 ns (at least 0), u_peak/power[1]$_DFF_P_/QN to u_peak/winner_i[3]$_DFF_P_/D; 4 of 15977 endpoints miss
+
+``make check-eco`` passed (no banned instance, SRAMs unchanged, 5 of 114,294 cells added), as did scan shift, targets and
+the clock tree (48.1 ps skew with the updated extraction) on the ECO database.

@@ -17,7 +17,9 @@ Figures come from run route-3 (`runs/route-3.rst`): RTL of commit 204a9b0 with t
 (no cell changes), built from synthesis to GDS and views by `make views` with the stages of commit 6897553, and its whole
 `signoff run` with `--record` (commit 6897553 with the power setting fixed; routing, power and ir were run again with
 `--only` after the first run's routing check was stopped by the machine's memory limit and its power settings were
-refused). The kit-update ECO figures come from `make eco` on that database (route-3-eco, commit 4bc1743 for `eco/`).
+refused). The kit-update ECO figures come from `make eco` and `make views-eco` on that database and the whole
+`signoff run` of `signoff/pawpaw_cpe_eco.toml` with `--record` (route-3-eco, the same stages; the ECO's finish stage was
+rerun alone after the machine's memory limit stopped it once).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -38,8 +40,11 @@ refused). The kit-update ECO figures come from `make eco` on that database (rout
 | power on the workload | none | 63.6 mW, 24.9 mW of it in the SRAMs | route-3 |
 | router markers, DRC deck, LVS | none beyond a stock block's | 0; deck passes on 98 of 486 windows; LVS passes | route-3 |
 | kit update: banned instances | none | 0 of 5,311 left (MAJx2, MAJx3 replaced by OA222x2) | route-3-eco |
-| kit update: other changes | 10% of standard cells | 7 of 119,605 (0.01%) by the stage's count | route-3-eco |
-| kit update: setup and hold after the ECO's route | WNS >= 0 | -7.7 ps setup (slow), +6.3 ps hold (fast), extracted with +12% | route-3-eco |
+| kit update: other changes | 10% of standard cells | 5 of 114,294 added, none removed or moved (`check-eco`) | route-3-eco |
+| kit update: setup after the ECO | WNS >= 0 | -7.66 ps, 4 endpoints in `u_peak` and lane 2 (sign-off, +12% extraction) | route-3-eco |
+| kit update: hold, both modes | WNS >= 0 | +6.3 ps; shift-mode hold passes | route-3-eco |
+| kit update: outline, pins, SRAM placement | unchanged | unchanged (`frozen` and `check-eco`) | route-3-eco |
+| kit update: power and IR drop | 3% per rail | 64.5 mW, 0.89% | route-3-eco |
 
 ## Status
 
@@ -66,10 +71,11 @@ Open:
 - the 30 ps setup reserve: detailed routing gained 5.6 ps over global route, not the 31 ps of route-2, so setup ended at
   +9.05 ps in the peak unit's squarer;
 - hold repair inserted 9,071 buffers with the new margins, against about 3,260 in route-2;
-- the kit-update ECO (`make eco`) replaced all 5,311 banned instances and routed the die from its guides with no marker,
-  but its extracted setup is -7.7 ps under the +12% capacitance and its finish stage (fill, GDS) was stopped by the
-  memory limit while a sign-off rerun shared the machine, so `pawpaw_cpe-eco` has no sign-off run, no views and no
-  account yet; DRC on further seeds and release 1.0 are not started;
+- the kit-update ECO (`pawpaw_cpe-eco`) passes 28 checks of its whole `signoff run`, among them equiv against the frozen
+  synthesis, frozen (ports, pins, pin order, outline), electrical, clocks, drc, lvs, routing, power and ir, and its own
+  checks (`check-eco`, scan shift, targets, clock tree with 48.1 ps skew under the +12% extraction) pass. It fails setup
+  by 7.66 ps on four endpoints: its repair kept no setup margin, and routing the whole die again from the guides cost
+  11 ps against the repair's estimate (`doc/kit_update.rst`). DRC on further seeds and release 1.0 are not started;
 - `make ci` in its new form has not run in full (about 40 minutes expected, most of it timing-driven global placement);
 - the cell count is about twice the 50,000 estimate; the six surviving mutants of the default draw are traced in
   `runs/mutants.rst`.
