@@ -30,9 +30,10 @@ against 36 ps for MAJx2 and 51 ps for AO222x2, and it is 0.175 um2 against 0.131
 half-drive XOR or XNOR was in the frozen netlist. The stage holds replacements for each of them and stops on a banned
 instance without one.
 
-Repair then added 5 cells and resized 2. Legalisation moved 2,231 of the 5,318 new or resized cells and no other cell. By
-the stage's count 7 of the 119,605 frozen standard cells changed apart from the replacements (0.01%, against 10% allowed);
-``scripts/check_eco.py`` gives the count that sign-off will read.
+Repair then added 5 cells and resized 2. Legalisation moved 2,231 of the 5,318 new or resized cells and no other cell.
+``scripts/check_eco.py`` (``make check-eco``) counts 5 cells added, none removed or moved and 2 resized in place, of the
+114,294 frozen standard cells that were not banned (against 10% allowed), with no banned instance left and every SRAM at
+its frozen place and orientation.
 
 Cost
 ----
