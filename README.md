@@ -75,7 +75,8 @@ Open:
   synthesis, frozen (ports, pins, pin order, outline), electrical, clocks, drc, lvs, routing, power and ir, and its own
   checks (`check-eco`, scan shift, targets, clock tree with 48.1 ps skew under the +12% extraction) pass. It fails setup
   by 7.66 ps on four endpoints: its repair kept no setup margin, and routing the whole die again from the guides cost
-  11 ps against the repair's estimate (`doc/kit_update.rst`). DRC on further seeds and release 1.0 are not started;
+  11 ps against the repair's estimate (`doc/kit_update.rst`). release 1.0 is not started. DRC on further windows (`--seed 2` and `3` on both levels' GDS, one job each) was started
+  at the end of the session and had not finished, so the deck still covers 98 of 486 windows a level;
 - `make ci` in its new form has not run in full (about 40 minutes expected, most of it timing-driven global placement);
 - the cell count is about twice the 50,000 estimate; the six surviving mutants of the default draw are traced in
   `runs/mutants.rst`.
