@@ -77,7 +77,7 @@ Open:
   by 7.66 ps on four endpoints: its repair kept no setup margin, and routing the whole die again from the guides cost
   11 ps against the repair's estimate (`doc/kit_update.rst`). release 1.0 is not started. DRC on further windows (`--seed 2` and `3` on both levels' GDS, one job each) was started
   at the end of the session and had not finished, so the deck still covers 98 of 486 windows a level;
-- `make ci` in its new form has not run in full (about 40 minutes expected, most of it timing-driven global placement);
+- `make ci` takes 38.7 minutes against the aim of 20, most of it timing-driven global placement;
 - the cell count is about twice the 50,000 estimate; the six surviving mutants of the default draw are traced in
   `runs/mutants.rst`.
 
@@ -98,7 +98,8 @@ ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KL
 | `python3 -m model.gen_vectors` | rewrites the bench's vectors in `tests/cases/` from the reference model |
 
 `make ci` took 48 minutes in a run from a fresh clone of commit 8f82474 with an empty HOME, with every step one after the
-other. It now runs the function checks beside the flow and ends on a list of what ran; about 40 minutes are expected,
-most of it in the timing-driven global placement, against an aim of 20.
+other. It now runs the function checks beside the flow and ends on a list of what ran. From a fresh clone of commit 656d99a
+with an empty HOME, `.ci/run` passed all ten steps in 38.7 minutes, 32 of them in the flow through chain stitching
+(mostly timing-driven global placement), against an aim of 20. The lock check in that rehearsal found no lock to compare.
 `build/` holds every generated file and is not committed. Documents: `doc/spec.rst` (the specification, with floorplan and
 clocking), `doc/interface.rst` (ports, streams, register ring, resets), `doc/design_review.rst`, `doc/integration.rst` (integration notes), `doc/kit_update.rst` (what the kit update cost), and the run records in `runs/`.
