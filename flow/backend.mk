@@ -22,7 +22,7 @@ $(FLOW)/route.odb $(FLOW)/route.spef &: $(FLOW)/route.stamp
 	$(call BE_STAGE,route)
 
 $(FLOW)/route_eco.stamp: $(FLOW)/route.odb FORCE
-	@flow/stamp.sh $@ $(FLOW)/route.odb $(FLOW)/route.spef flow/eco_fix.tcl flow/eco_route.tcl flow/port_clocks.tcl $(BE_SETTINGS)
+	@flow/stamp.sh $@ $(FLOW)/route.odb $(FLOW)/route.spef flow/eco_fix.tcl flow/eco_route.tcl flow/eco_swap.tcl flow/port_clocks.tcl $(BE_SETTINGS)
 $(FLOW)/route_eco.odb: $(FLOW)/route_eco.stamp
 	$(call BE_STAGE,eco_fix)
 

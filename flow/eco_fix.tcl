@@ -3,6 +3,14 @@ set ::clock_tree_built 1
 load_design $build_dir/route.odb
 set block [ord::get_db_block]
 
+# ECO MARGINS
+# Hold is repaired with 10 ps and slew and capacitance with 10%, and the Vt
+# swap on the routed database leaves setup at the specification's 30 ps
+# reserve. Setup below the route margin is repaired ahead of routing.
+set hold_margin_eco 10
+set slew_margin_eco 10
+set setup_margin_swap 30
+
 # PARASITICS
 # The routed stage wrote its extraction after saving the database. Extracting
 # here would drop the router's patches from the database that this stage saves.
@@ -10,7 +18,9 @@ read_spef -corner slow $build_dir/route.spef
 read_spef -corner fast $build_dir/route.spef
 record_stage eco_start 0
 set setup_wns [sta::worst_slack -max -scene slow]
-set hold_wns [sta::worst_slack -min -scene fast]
+set hold_wns [expr {min([sta::worst_slack -min -scene slow], [sta::worst_slack -min -scene fast])}]
+set slew_count [sta::max_slew_violation_count]
+set cap_count [sta::max_capacitance_violation_count]
 # Sourcing one SDC over another keeps the first one's exceptions, and the
 # functional false hold path from the reset ports would hide the shift
 # check on rst_n, so the exceptions go first.
@@ -21,9 +31,10 @@ proc shift_constraints {} {
   source $project_root/constraints/shift.sdc
 }
 shift_constraints
-set shift_hold_wns [sta::worst_slack -min -scene fast]
+set shift_hold_wns [expr {min([sta::worst_slack -min -scene slow], [sta::worst_slack -min -scene fast])}]
 source $project_root/constraints/$sdc_mode.sdc
-puts [format "ECO start: setup %.1f ps, hold %.1f ps, shift hold %.1f ps" $setup_wns $hold_wns $shift_hold_wns]
+puts [format "ECO start: setup %.1f ps, hold %.1f ps, shift hold %.1f ps, %d slew and %d capacitance violations" \
+  $setup_wns $hold_wns $shift_hold_wns $slew_count $cap_count]
 
 # PORT REGISTERS
 source $flow_dir/eco_route.tcl
@@ -31,24 +42,27 @@ eco_route_start
 source $flow_dir/port_clocks.tcl
 set clock_nets [align_port_clocks]
 puts "ECO [llength $clock_nets] clock nets changed for port registers"
-if {$setup_wns >= 0 && $hold_wns >= 0 && $shift_hold_wns >= 0 && ![llength $clock_nets]} {
-  puts "ECO no violation, routed database kept"
-  save_design route_eco
-  exit
-}
 
 # REPAIR
+# Hold is judged at both corners: the shift path from rst_n reads worse at
+# the slow corner. Setup below the route margin is repaired here, since the
+# whole die is routed again below; the reserve above it comes from the Vt
+# swap on the routed database (flow/eco_swap.tcl). With placement as the
+# source, the repair estimates each net that it changes and keeps the
+# extraction of every other net.
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-repair_timing -setup -repair_tns 100 -max_passes 4
-repair_timing -hold -hold_margin 5
+est::set_parasitics_src placement
+repair_design -slew_margin $slew_margin_eco -cap_margin $slew_margin_eco
+repair_timing -setup -setup_margin $setup_margin_route -repair_tns 100 -max_passes 4
+repair_timing -hold -hold_margin $hold_margin_eco
 
 # Shift paths are held off in the functional mode, so their hold is repaired
 # against the shift constraints too, as in the clock-tree stage.
 shift_constraints
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $hold_margin_eco
 source $project_root/constraints/$sdc_mode.sdc
 
 # LEGALISATION
@@ -73,17 +87,33 @@ global_connect
 puts "ECO [llength $changed] cells added or resized"
 
 # REROUTE
-eco_route_finish $changed $clock_nets
-set drc_count [drt::detailed_route_num_drvs]
-puts "ECO router DRC markers $drc_count"
-save_design route_eco
+# The whole die is routed again from the incremental global route's guides.
+# The incremental path stopped on DRT-1231 at untouched scan inputs in each
+# of four tries on run route-2 (25 to 40 minutes each), while the whole-die
+# path took 47 minutes and completed on the kit-update ECO.
+if {[llength $changed] || [llength $clock_nets]} {
+  eco_route_finish $changed $clock_nets full
+  set drc_count [drt::detailed_route_num_drvs]
+  puts "ECO router DRC markers $drc_count"
+  save_design route_eco_routed
 
-# EXTRACTED TIMING
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/route_eco.spef
-read_spef -corner slow $build_dir/route_eco.spef
-read_spef -corner fast $build_dir/route_eco.spef
-report_corners eco
-report_stage eco
-record_stage eco 0 $drc_count
+  # EXTRACTED TIMING
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $build_dir/route_eco.spef
+  read_spef -corner slow $build_dir/route_eco.spef
+  read_spef -corner fast $build_dir/route_eco.spef
+  report_corners eco
+  report_stage eco
+  record_stage eco 0 $drc_count
+} else {
+  puts "ECO nothing to repair, routed database kept"
+  save_design route_eco_routed
+  file copy -force $build_dir/route.spef $build_dir/route_eco.spef
+}
+
+# VT SWAP
+exec env SWAP_ODB=$build_dir/route_eco_routed.odb SWAP_SPEF=$build_dir/route_eco.spef \
+  SWAP_OUT=$build_dir/route_eco.odb SWAP_STAGE=eco_swap SWAP_SETUP_MARGIN=$setup_margin_swap \
+  openroad -exit -no_init -threads [thread_count] -log $build_dir/logs/eco_swap.log \
+  $flow_dir/eco_swap.tcl >@ stdout 2>@ stderr
