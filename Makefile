@@ -139,11 +139,15 @@ CLOCK_BOUNDS := --max-skew-ps clk=50 --max-insertion-ps clk=500 --max-skew-ps ri
 # Every stage to GDS and the hand-off views, then the whole sign-off run and
 # the project's own checks, which read that run's bench logs, then the same for
 # the kit-update ECO built on the final database.
-.PHONY: signoff
-signoff: $(FLOW)/final.gds views
-	signoff run signoff/pawpaw_cpe.toml -j $(THREADS) --out build/signoff/pawpaw_cpe
-	$(MAKE) --no-print-directory check-four-state check-scan check-targets check-clock check-faults check-clock-fault
+# SIGNOFF_FLAGS passes flags to both runs, such as --record or --release.
+SIGNOFF_FLAGS ?=
+.PHONY: signoff signoff-frozen
+signoff: signoff-frozen
 	$(MAKE) --no-print-directory signoff-eco
+
+signoff-frozen: $(FLOW)/final.gds views
+	signoff run signoff/pawpaw_cpe.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/pawpaw_cpe
+	$(MAKE) --no-print-directory check-four-state check-scan check-targets check-clock check-faults check-clock-fault
 
 # TESTS
 # make ci is the repository's test command, which CI runs on every landing.

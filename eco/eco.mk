@@ -52,7 +52,7 @@ check-kit-fault:
 # ECO
 # A new frozen final database or kit file reruns the ECO from a fresh copy.
 $(ECO)/eco.stamp: $(FLOW)/final.odb $(KIT)/summary.txt FORCE
-	@flow/stamp.sh $@ $(FLOW)/final.odb eco/kit_eco.tcl $(filter-out eco/kit_eco.tcl,$(wildcard eco/*.tcl)) \
+	@flow/stamp.sh $@ $(FLOW)/final.odb eco/kit_eco.tcl $(filter-out eco/kit_eco.tcl,$(wildcard eco/*.tcl)) flow/eco_route.tcl flow/eco_swap.tcl flow/eco_swap_apply.py \
 	  $(KIT_FILES) $(BE_SETTINGS)
 $(ECO)/eco_route.odb: $(ECO)/eco.stamp
 	mkdir -p $(ECO)/logs
@@ -108,7 +108,7 @@ ECO_OWN_CHECKS := CHECK_ODB=$(ECO)/final.odb CLOCK_ODB=$(ECO)/final.odb CHECKS=$
   CLOCK_WORK=$(ECO_CHECKS)/clock BENCH_LOGS=$(ECO_SIGNOFF)/bench
 
 signoff-eco: $(ECO)/final.gds views-eco
-	signoff run signoff/pawpaw_cpe_eco.toml -j $(THREADS) --out $(ECO_SIGNOFF)
+	signoff run signoff/pawpaw_cpe_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF)
 	$(MAKE) --no-print-directory check-eco check-eco-fault
 	$(MAKE) --no-print-directory check-four-state check-scan check-targets check-clock check-faults check-clock-fault \
 	  $(ECO_OWN_CHECKS)

@@ -87,12 +87,19 @@ dict for {rule count} $rules {
 # cannot be the source here, because its trees of nets taken from the
 # detailed route are incomplete (RSZ-0074). Timing repair on a routed
 # database estimates the nets it changes from the incremental global route.
+# Setup is repaired with 20 ps ahead of the whole-die route, which cost
+# 11 ps against the estimate on run route-3-eco, and hold with 10 ps. The
+# Vt swap on the routed database then restores 15 ps where the route took
+# more (flow/eco_swap.tcl).
+set setup_margin_eco 20
+set hold_margin_eco 10
+set setup_margin_swap 15
 set replaced_state [instance_state $block]
 est::set_parasitics_src placement
 repair_design
 record_mode eco_design_repair
-repair_timing -setup -repair_tns 100 -max_passes 4
-repair_timing -hold -hold_margin 5
+repair_timing -setup -setup_margin $setup_margin_eco -repair_tns 100 -max_passes 4
+repair_timing -hold -hold_margin $hold_margin_eco
 
 # Shift paths are held off in the functional mode, so their hold is repaired
 # against the shift SDC too. The functional exceptions on the reset ports
@@ -100,7 +107,7 @@ repair_timing -hold -hold_margin 5
 unset_path_exceptions -from [get_ports {rst_n ring_rst_n}]
 unset_path_exceptions -hold -from [get_ports {rst_n ring_rst_n}]
 source $project_root/constraints/shift.sdc
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $hold_margin_eco
 source $project_root/constraints/$sdc_mode.sdc
 record_mode eco_repair
 
@@ -176,7 +183,7 @@ if {$stop_before_detail} {
 # takes about as long as the frozen detailed route and always completes.
 eco_route_finish $changed {} full
 set drc_count [drt::detailed_route_num_drvs]
-save_design eco_route
+save_design eco_routed
 
 # EXTRACTED TIMING
 define_process_corner -ext_model_index 0 X
@@ -188,3 +195,14 @@ report_corners eco_route
 report_stage eco_route
 record_stage eco_route 0 $drc_count
 record_mode eco_route
+
+# VT SWAP
+# The swap writes eco_route.odb, which the finish stage reads. Its cells
+# count among the changes that the ECO check measures against the frozen
+# database.
+exec env SWAP_ODB=$build_dir/eco_routed.odb SWAP_SPEF=$build_dir/eco_route.spef \
+  SWAP_OUT=$build_dir/eco_route.odb SWAP_STAGE=eco_swap SWAP_SETUP_MARGIN=$setup_margin_swap \
+  openroad -exit -no_init -threads [thread_count] -log $build_dir/logs/eco_swap.log \
+  $flow_dir/eco_swap.tcl >@ stdout 2>@ stderr
+time_mode func $build_dir/eco_route.odb $build_dir/eco_route.spef eco_swap
+time_mode shift $build_dir/eco_route.odb $build_dir/eco_route.spef eco_swap

@@ -22,7 +22,7 @@ $(FLOW)/route.odb $(FLOW)/route.spef &: $(FLOW)/route.stamp
 	$(call BE_STAGE,route)
 
 $(FLOW)/route_eco.stamp: $(FLOW)/route.odb FORCE
-	@flow/stamp.sh $@ $(FLOW)/route.odb $(FLOW)/route.spef flow/eco_fix.tcl flow/eco_route.tcl flow/eco_swap.tcl flow/port_clocks.tcl $(BE_SETTINGS)
+	@flow/stamp.sh $@ $(FLOW)/route.odb $(FLOW)/route.spef flow/eco_fix.tcl flow/eco_route.tcl flow/eco_swap.tcl flow/eco_swap_apply.py flow/port_clocks.tcl $(BE_SETTINGS)
 $(FLOW)/route_eco.odb: $(FLOW)/route_eco.stamp
 	$(call BE_STAGE,eco_fix)
 
@@ -60,3 +60,18 @@ route: $(FLOW)/route.odb
 eco_fix: $(FLOW)/route_eco.odb
 finish: $(FLOW)/final.gds
 views: $(FLOW)/views/pawpaw_cpe.lef
+
+# The Vt swap's apply step must refuse a swap that changes more than the Vt
+# (here a size) and write no database. It reads the routed database of the
+# ECO stage as it stands.
+SWAP_FAULT := build/checks/swap-fault
+.PHONY: check-swap-fault
+check-swap-fault:
+	test -f $(FLOW)/route_eco_routed.odb
+	rm -rf $(SWAP_FAULT) && mkdir -p $(SWAP_FAULT)
+	echo 'u_stream_in/place11474 BUFx12_ASAP7_75t_SL' > $(SWAP_FAULT)/swaps
+	if $(OPENROAD) -python -exit flow/eco_swap_apply.py -- $(FLOW)/route_eco_routed.odb $(SWAP_FAULT)/swaps \
+	  $(SWAP_FAULT)/out.odb > $(SWAP_FAULT)/apply.log 2>&1; then echo "the swap step took a change of size"; exit 1; fi
+	grep -F 'SWAP APPLY FAIL: u_stream_in/place11474 would change from' $(SWAP_FAULT)/apply.log || \
+	  grep -F 'SWAP APPLY FAIL: BUFx12_ASAP7_75t_SL differs in size' $(SWAP_FAULT)/apply.log
+	test ! -e $(SWAP_FAULT)/out.odb

@@ -6,6 +6,13 @@
 # routed database and that database's extraction, because extracting drops
 # the router's patches from the session's database.
 #
+# In this session a cell swap goes through the global router's callback,
+# which removed the wires of every net on a swapped cell (run route-4, first
+# try) and, without the router's incremental start, stops with a
+# segmentation fault. So this session only chooses the swaps and times them,
+# and flow/eco_swap_apply.py applies them to the routed database read on its
+# own, with no router attached, and checks that every wire stayed.
+#
 # SWAP_ODB and SWAP_SPEF give the routed database and its extraction,
 # SWAP_OUT the database to write, SWAP_STAGE the name of its record row and
 # SWAP_SETUP_MARGIN the setup margin in ps at the slow corner. The round
@@ -63,13 +70,11 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# The resizer's cell swap on a routed database stops with a segmentation
-# fault in the global router's callback unless the router's incremental
-# mode has started (seen with this OpenROAD). Nothing is routed here.
 global_route -start_incremental
 repair_timing -setup -setup_margin $margin -sequence vt_swap
 
 set swapped 0
+set swaps {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
@@ -84,6 +89,7 @@ foreach inst [$block getInsts] {
     error "cell $name changed from $old to $new, not only in Vt"
   }
   incr swapped
+  lappend swaps "$name $new"
 }
 if {[llength [$block getInsts]] != [dict size $before]} {
   error "the Vt swap changed the number of cells"
@@ -104,5 +110,9 @@ puts "SWAP $swapped cells swapped to another Vt"
 record_stage $stage
 report_corners $stage
 
-write_db $out.tmp
-file rename -force $out.tmp $out
+set list $out.swaps
+set file [open $list.tmp w]
+puts -nonewline $file [join [concat $swaps {}] \n][expr {[llength $swaps] ? "\n" : ""}]
+close $file
+file rename -force $list.tmp $list
+exec openroad -python -exit $flow_dir/eco_swap_apply.py -- $odb $list $out >@ stdout 2>@ stderr
