@@ -98,7 +98,10 @@ set replaced_state [instance_state $block]
 est::set_parasitics_src placement
 repair_design
 record_mode eco_design_repair
-repair_timing -setup -setup_margin $setup_margin_eco -repair_tns 100 -max_passes 4
+# Rebuffering stopped on RSZ-0074 (a tree from the incremental global
+# route's partial trees) once the margin asked for more moves, so setup is
+# repaired by sizing, Vt swaps, pin swaps and cloning only.
+repair_timing -setup -setup_margin $setup_margin_eco -repair_tns 100 -max_passes 4 -skip_buffering
 repair_timing -hold -hold_margin $hold_margin_eco
 
 # Shift paths are held off in the functional mode, so their hold is repaired
