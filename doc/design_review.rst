@@ -159,3 +159,48 @@ No flow was run for the review itself. Each finding names the run or check that 
      - The placement picture had no key from colours to units.
      - The picture carries a key beside the die.
      - the placement picture of run route-3
+
+Sign-off of route-3
+-------------------
+
+The whole sign-off run of route-3 and the kit-update ECO on it left three misses and one short reserve, and the first
+try at their fix showed one more fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 36 14
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - S1
+     - serious
+     - Shift-mode hold from ``rst_n`` into ``u_reset_core`` was -13.8 ps. The flow read the shift SDC over the functional
+       one, whose false hold path on the reset ports stayed in force, so no stage saw the path.
+     - The ECO stage removes the exceptions on the reset ports before it reads the shift SDC, and repairs hold at both
+       corners with 10 ps.
+     - run route-4, ``slack``
+   * - S2
+     - moderate
+     - Ten pins of one BUFx10 net of 75 loads in ``u_stream_in`` reached 0.3303 ns of slew at the fast corner against 0.32 ns.
+     - The ECO stage repairs slew and capacitance with 10% margin on the routed extraction.
+     - run route-4, ``electrical``
+   * - S3
+     - moderate
+     - Setup ended at +9.05 ps against the 30 ps reserve for the kit update.
+     - After its route the ECO stage swaps cells between LVT and SLVT on the extracted database, which keeps every metal
+       shape, to a 30 ps margin.
+     - run route-4, ``slack``
+   * - S4
+     - serious
+     - The kit-update ECO kept no setup margin before its whole-die route, which cost 11 ps, and ended at -7.66 ps.
+     - The ECO repairs setup with 20 ps before the route and ends on the same Vt swap with 15 ps.
+     - the next kit-update ECO run
+   * - S5
+     - serious
+     - Swapping cells in a session with the global router attached removed the wires of the 42 nets on the swapped cells,
+       and the finish stage stopped on them.
+     - The swaps are chosen and timed in that session and applied to the database read on its own, which checks every wire.
+     - run route-4, ``make check-swap-fault``
