@@ -9,8 +9,9 @@ macro, ``pawpaw_cpe``, on ASAP7 at 1,105.92 MHz (904.2 ps) at the slow corner (S
 ``fakeram_256x128`` SRAMs. Ports and registers are defined in the Pawpaw-CPE interface note. These notes add what the chip
 needs to place, connect and time the block.
 
-Figures that come from a run name the run in their table. Today that run is route-3, whose database is not signed off
-(see Open timing items), and route-3-eco for the kit-update ECO on it. The tables are updated after each new run.
+Figures that come from a run name the run in their table. Today that run is route-4, whose database is signed off (see
+Timing at sign-off), and route-3-eco for the kit-update ECO, which was run on the database of route-3. The tables are
+updated after each new run.
 
 Outline and pins
 ----------------
@@ -24,12 +25,12 @@ die                            265.68 by 177.12 um, origin at the south-west cor
 SRAMs                          one row of eight along the north core edge
 signal layers inside the block M1 to M7
 supply layers                  M8 and M9, with the supply pins on M9
-LEF obstruction                M1 to M9, from (0, 0) to (263.196, 175.595) um
+LEF obstruction                M1 to M9, from (0, 0) to (263.196, 175.139) um
 ============================== ====================================================
 
 Signal pins sit on the south and west edges only, and the north and east edges carry none. Each pin is a 0.024 by 0.3 um
 shape on the die edge. The stream pins follow the neighbour's pin order, the input stream first, each bus from bit 0 at
-its west end. The positions below are pin centres, read from the DEF of route-3.
+its west end. The positions below are pin centres, read from the DEF of route-4.
 
 ===== ===================================================== === ===== ====================== ====================
 edge  pins, in order                                        dir layer centres (um)           pitch (um)
@@ -89,16 +90,16 @@ In ``func`` mode each reset is bounded to 900 ps from its pin to its synchronise
 synchroniser samples it asynchronously. In ``shift`` mode the tester drives ``rst_n`` and ``ring_rst_n`` in step with the
 clocks, so they are timed like the other inputs.
 
-The clock tree of route-3 gives the insertion delays below, measured from the clock ports. A chip tree that balances the
+The clock tree of route-4 gives the insertion delays below, measured from the clock ports. A chip tree that balances the
 clock pins of the block against other sinks should take the mean as their insertion delay.
 
 ============ ====== ========================= ======== ========= ======== ========= =======
 clock        corner sinks                     min (ps) mean (ps) max (ps) skew (ps) run
 ============ ====== ========================= ======== ========= ======== ========= =======
-``clk``      slow   7,189 registers and SRAMs 381.6    406.2     426.9    45.3      route-3
-``clk``      fast   7,189 registers and SRAMs 201.9    214.7     229.4    27.6      route-3
-``clk``      slow   403 port registers        401.1    413.9     419.7    18.6      route-3
-``ring_clk`` slow   256 registers             143.4    145.8     152.7    9.4       route-3
+``clk``      slow   7,189 registers and SRAMs 382.5    406.3     427.6    45.1      route-4
+``clk``      fast   7,189 registers and SRAMs 202.5    214.7     229.8    27.3      route-4
+``clk``      slow   403 port registers        401.5    413.6     419.3    17.8      route-4
+``ring_clk`` slow   256 registers             143.5    146.0     152.5    9.0       route-4
 ============ ====== ========================= ======== ========= ======== ========= =======
 
 The sign-off run measures the arrival that the port budgets count from, and holds the port registers close to it.
@@ -106,34 +107,45 @@ The sign-off run measures the arrival that the port budgets count from, and hold
 ======================================================================= ====================================== =======
 item                                                                    value                                  run
 ======================================================================= ====================================== =======
-mean ``clk`` arrival that the port budgets count from, slow corner      380.8 ps                               route-3
-mean ``ring_clk`` arrival that the port budgets count from, slow corner 135.8 ps                               route-3
+mean ``clk`` arrival that the port budgets count from, slow corner      380.9 ps                               route-4
+mean ``ring_clk`` arrival that the port budgets count from, slow corner 136.0 ps                               route-4
 spread allowed to port registers round that mean                        5% of the period (45.2 ps for ``clk``)
-``clk`` port register furthest from that mean, slow corner              13.3 ps, in ``u_stream_in``            route-3
+``clk`` port register furthest from that mean, slow corner              12.8 ps, in ``u_stream_in``            route-4
 ======================================================================= ====================================== =======
 
 The limits of the specification (section Clocks) for the tree are 50 ps of skew and 500 ps of insertion for ``clk``,
 and 50 ps and 300 ps for ``ring_clk``.
 
-Open timing items
-~~~~~~~~~~~~~~~~~
+Timing at sign-off
+~~~~~~~~~~~~~~~~~~
 
-The views of route-3 come from a database with the misses below, and there is no other miss. Chip timing with these
-views carries them until a new run replaces them.
+The frozen level is signed off. The whole sign-off run of route-4 passes its 28 checks, among them every check of
+timing, clocks and electrical limits in both modes and at the slow, typical and fast corners, and no timing item is
+open. The worst figures are below.
 
-==================================== ============================= ================================================ =======
-item                                 figure                        where                                            run
-==================================== ============================= ================================================ =======
-hold, ``shift``                      -13.8 ps (SS) / -12.1 ps (FF) ``rst_n`` into the core reset synchroniser,      route-3
-                                                                   2 endpoints
-slew, fast corner, both modes        up to 0.3303 ns against       10 pins of ``u_stream_in`` on one BUFx10 net     route-3
-                                     0.32 ns                       of 75 loads
-setup reserve for the kit update     +9.05 ps against 30 ps        squarer of ``u_peak``, 7 endpoints under 30 ps   route-3
-==================================== ============================= ================================================ =======
+================================ ============================================ ============================================ =======
+item                             figure                                       worst path                                   run
+================================ ============================================ ============================================ =======
+setup, ``func``                  +30.98 ps (SS), +153.8 ps (TT), +213.9 ps    lane 1 capture register into the squarer of  route-4
+                                 (FF)                                         ``u_peak`` (SS)
+setup reserve for the kit update +30.98 ps against 30 ps                      as setup, ``func``                           route-4
+hold, ``func``                   +10.8 ps (FF), +17.0 ps (TT), +26.8 ps (SS)  ``u_replica`` write data into                route-4
+                                                                              ``u_path_ram[2]`` (FF)
+setup, ``shift``                 +716.1 ps (SS)                               ``u_config_cdc`` request into its            route-4
+                                                                              synchroniser
+hold, ``shift``                  +7.98 ps (FF), +17.0 ps (TT), +26.8 ps (SS)  ``ring_rst_n`` into the ring reset           route-4
+                                                                              synchroniser (FF)
+slew, both modes                 0.2857 ns against 0.32 ns, no pin over       fast corner                                  route-4
+capacitance, both modes          9.579 fF against 23.04 fF, no pin over       a driver in ``u_residual`` (FF)              route-4
+================================ ============================================ ============================================ =======
 
-The shift-mode repair of route-3 ran with the functional false hold path on the reset ports still in force, so it never
-saw the ``rst_n`` path, and the ECO stage found no violation and kept the routed database. The ECO stage now removes
-those exceptions before its shift check and repair. It has not been rerun on route-3.
+Route-3 had missed shift-mode hold from ``rst_n`` (-13.8 ps), fast-corner slew in ``u_stream_in`` (0.3303 ns) and the
+setup reserve (+9.05 ps). The ECO stage of route-4 closed all three on the routed database of route-3. It removed the
+functional exceptions on the reset ports before its shift-mode check, so it saw the ``rst_n`` path, and buffered
+``rst_n`` and ``ring_rst_n`` in front of their synchronisers. It also repaired slew, routed the whole die again and then
+swapped 26 cells between LVT and SLVT on the routed database, which leaves every wire in place, to restore the setup
+reserve. The worst functional hold path ends at an SRAM input, and its figure rests on the typical SRAM view and is an
+estimate. The views of route-4 come from this database and carry no known timing miss of the block.
 
 Resets
 ------
@@ -162,14 +174,14 @@ connects to them along their length, and the grid of the block carries the suppl
 ====================================================== ============================================= =======
 item                                                   value                                         run
 ====================================================== ============================================= =======
-``VDD`` strap centres                                  x = 8.384 + 21.6 k um, k = 0 to 11            route-3
-``VSS`` strap centres                                  x = 5.184 + 21.6 k um, k = 0 to 11            route-3
+``VDD`` strap centres                                  x = 8.384 + 21.6 k um, k = 0 to 11            route-4
+``VSS`` strap centres                                  x = 5.184 + 21.6 k um, k = 0 to 11            route-4
 supply                                                 0.63 V at the slow corner, 0.7 V typical
 static IR drop limit                                   3% per rail, with 3 mW for each active SRAM
-static IR drop, ``VDD``                                0.61% (4.29 mV), estimate                     route-3
-static IR drop, ``VSS``                                0.89% (6.22 mV), estimate                     route-3
-power on the workload, typical corner                  63.6 mW, 24.9 mW of it in the SRAMs, estimate route-3
-SRAM power from its Liberty view on the workload, each 3.11 to 3.13 mW                               route-3
+static IR drop, ``VDD``                                0.61% (4.29 mV), estimate                     route-4
+static IR drop, ``VSS``                                0.89% (6.22 mV), estimate                     route-4
+power on the workload, typical corner                  63.6 mW, 24.9 mW of it in the SRAMs, estimate route-4
+SRAM power from its Liberty view on the workload, each 3.11 to 3.13 mW                               route-4
 ====================================================== ============================================= =======
 
 Power and IR drop are estimates, because the power of the SRAM is only what its Liberty view states. Both are computed
@@ -212,14 +224,14 @@ Scan
 
 Each instance has full scan in eight chains. Chains 0 to 6 shift on ``clk`` and chain 7 on ``ring_clk``, both at 100 MHz
 with ``scan_en`` high. The lengths and polarities below come from the scan shift simulation on the final database of
-route-3.
+route-4.
 
 ====== =============================== ============ ========== ================================= =======
 chain  pins                            clock        flops      at ``scan_out``                   run
 ====== =============================== ============ ========== ================================= =======
-0      ``scan_in[0]``, ``scan_out[0]`` ``clk``      1,025      the inverse of the bit shifted in route-3
-1 to 6 ``scan_in[k]``, ``scan_out[k]`` ``clk``      1,026 each the bit shifted in                route-3
-7      ``scan_in[7]``, ``scan_out[7]`` ``ring_clk`` 256        the bit shifted in                route-3
+0      ``scan_in[0]``, ``scan_out[0]`` ``clk``      1,025      the inverse of the bit shifted in route-4
+1 to 6 ``scan_in[k]``, ``scan_out[k]`` ``clk``      1,026 each the bit shifted in                route-4
+7      ``scan_in[7]``, ``scan_out[7]`` ``ring_clk`` 256        the bit shifted in                route-4
 ====== =============================== ============ ========== ================================= =======
 
 Hand-off views
@@ -250,7 +262,7 @@ Note these points when using the views:
 - The SDC covers ``func`` mode only. Scan shift is constrained by ``constraints/shift.sdc``.
 - Timing through the SRAMs rests on the typical SRAM view of the kit and is an estimate at both corners.
 
-The views of route-3 were written by ``make views`` from its final database.
+The views of route-4 were written by ``make finish views`` from its final database.
 
 Kit update
 ----------
@@ -282,3 +294,5 @@ therefore stay valid. The netlist, Liberty, SPEF, GDS and DEF all change, and th
 slower. Once the ECO is closed, only views written from the ECO database are to be used, never mixed with views of the
 frozen database. ``make views-eco`` writes that set under ``build/eco/views`` with the kit's extraction rules.
 Route-3-eco has a routed ECO database, but its views and its sign-off run are not yet made.
+The kit-update ECO is being run again on the final database of route-4, and the figures of this section will be updated
+from that run.
