@@ -39,3 +39,26 @@ check-faults: $(CHECK_ODB)
 	grep -F 'FAIL SLVT share' $(CHECKS)/faults/targets.log
 	grep -F 'FAIL path update cycles' $(CHECKS)/faults/targets.log
 	grep -F 'FAIL update loop' $(CHECKS)/faults/targets.log
+
+# DRC WINDOWS
+# The windows that drc runs covered, over the default draw and every --seed
+# run of a level. A clip whose deck log did not finish must fail the count.
+DRC_DIE := --die 265.68 177.12 --grid 27 18
+DRC_LEVEL ?= frozen
+DRC_WHOLE := $(if $(filter eco,$(DRC_LEVEL)),pawpaw_cpe-eco,pawpaw_cpe)
+DRC_RUNS ?= $(wildcard build/signoff/$(DRC_WHOLE)/drc build/signoff/drc-$(DRC_LEVEL)-seed*/drc)
+DRC_FAULT := build/checks/drc-windows-fault
+.PHONY: drc-windows check-drc-windows-fault
+drc-windows:
+	test -n "$(DRC_RUNS)"
+	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_DIE) $(DRC_RUNS)
+
+check-drc-windows-fault:
+	test -f build/signoff/pawpaw_cpe/drc/window0.gds
+	rm -rf $(DRC_FAULT) && mkdir -p $(DRC_FAULT)
+	ln -s $(CURDIR)/build/signoff/pawpaw_cpe/drc/window0.gds $(DRC_FAULT)/window0.gds
+	echo 'ERROR: deck stopped' > $(DRC_FAULT)/window0.log
+	if $(PYTHON_EXE) scripts/drc_windows.py $(DRC_DIE) $(DRC_FAULT) > $(DRC_FAULT)/count.log; then \
+	  echo "window count passed an unfinished deck log"; exit 1; fi
+	grep -F 'window0.gds: deck log missing or unfinished' $(DRC_FAULT)/count.log
+	tail -n 1 $(DRC_FAULT)/count.log | grep -Fx 'DRC WINDOWS FAIL'
