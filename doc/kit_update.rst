@@ -9,9 +9,8 @@ fringe value of metals 1 to 7 scaled by 1.12. Extracting the route-2 layout with
 95.811 pF of net capacitance, a ratio of 1.1200. The ECO (``eco/kit_eco.tcl``, ``make eco``) runs on a copy of the frozen
 final database and changes standard cells only.
 
-This page reports run route-3-eco, on the final database of route-3, and its whole sign-off run
-(``signoff/pawpaw_cpe_eco.toml``, every corner extracted with the updated rules). Figures marked as the flow's are the ECO
-stage's own timing with the updated extraction. SRAM paths rest on the typical-only SRAM view.
+This page reports run route-4-eco, on the final database of route-4 (the signed-off frozen level). Figures are the ECO
+stage's own timing with the updated extraction unless marked as sign-off. SRAM paths rest on the typical-only SRAM view.
 
 What the ECO changed
 --------------------
@@ -19,8 +18,8 @@ What the ECO changed
 ============================== ======== ================================ ========
 banned cell                    count    replacement                      count
 ============================== ======== ================================ ========
-MAJx2_ASAP7_75t_L              5,149    OA222x2_ASAP7_75t_L              5,149
-MAJx2_ASAP7_75t_SL             160      OA222x2_ASAP7_75t_SL             160
+MAJx2_ASAP7_75t_L              5,147    OA222x2_ASAP7_75t_L              5,147
+MAJx2_ASAP7_75t_SL             162      OA222x2_ASAP7_75t_SL             162
 MAJx3_ASAP7_75t_SL             2        OA222x2_ASAP7_75t_SL             2
 ============================== ======== ================================ ========
 
@@ -30,37 +29,35 @@ against 36 ps for MAJx2 and 51 ps for AO222x2, and it is 0.175 um2 against 0.131
 half-drive XOR or XNOR was in the frozen netlist. The stage holds replacements for each of them and stops on a banned
 instance without one.
 
-Repair then added 5 cells and resized 2. Legalisation moved 2,231 of the 5,318 new or resized cells and no other cell.
-``scripts/check_eco.py`` (``make check-eco``) counts 5 cells added, none removed or moved and 2 resized in place, of the
-114,294 frozen standard cells that were not banned (against 10% allowed), with no banned instance left and every SRAM at
-its frozen place and orientation.
+Repair then added 2 cells and resized 175. Legalisation moved 2,238 of the 5,464 new or resized cells and no other
+cell. The stage counts 153 changes (added, resized or moved, the 27 Vt swaps of the last round among them) of the 119,613
+frozen standard cells besides the replacements, against 10% allowed. ``make check-eco`` measures the same against the
+frozen database in the sign-off of this level.
 
 Cost
 ----
 
-================================== ============ ============ ============ ============ ========= ============
-step                               setup WNS    setup TNS    hold WNS     shift hold   cells     std area
-                                   (slow, ps)   (slow, ps)   (fast, ps)   (fast, ps)             (um2)
-================================== ============ ============ ============ ============ ========= ============
-frozen, platform extraction        +9.05        0            +8.9         -12.1        119,605   14,330.0
-frozen, +12% extraction            +0.3         0            +9.6         -10.9        119,605   14,330.0
-replacements and electrical repair -16.7        -31.0        +9.6         not timed    119,606   14,562.7
-timing repair (estimates)          +3.7         0            +9.6         not timed    119,610   14,563.1
-routed again and extracted         -7.7         -22.9        +6.3         not timed    119,610   14,563.1
-sign-off of the ECO                -7.66        -22.9        +6.3         passes       119,610   14,563.1
-================================== ============ ============ ============ ============ ========= ============
+================================== ============ ============ ============ ========= ============
+step                               setup WNS    hold WNS     shift hold   cells     std area
+                                   (slow, ps)   (fast, ps)   (fast, ps)             (um2)
+================================== ============ ============ ============ ========= ============
+frozen route-4, sign-off           +30.98       +10.8        +7.98        119,613   14,331.0
+frozen route-4, +12% extraction    +21.7        +11.1        +10.3        119,613   14,331.0
+replacements and electrical repair +3.9         +11.1        not timed    119,613   14,563.3
+setup (20 ps) and hold repair      +20.1        +11.1        not timed    119,615   14,563.9
+whole-die route, extracted         +1.7         +11.0        not timed    119,615   14,563.9
+Vt swap on the routed database     +15.0        +11.0        +14.9        119,615   14,563.9
+================================== ============ ============ ============ ========= ============
 
-The first and last rows are sign-off figures; the others are the flow's. Power on the workload rose from 63.6 mW to 64.5 mW,
-and the IR drop stayed at 0.89%. Standard-cell
-area grew by 233 um2 (1.6%), almost all of it the larger OA222x2.
+Standard-cell area grew by 233 um2 (1.6%), almost all of it the larger OA222x2.
 
-Where it landed. The capacitance alone took 8.8 ps of the setup reserve, on the same endpoints that limit the frozen design:
-the carry chains of the peak unit's squarers and the lane products. The wires of these paths were not broken down by layer. The replacements took another 17 ps on the
-same chains, because every carry passes a majority cell. Timing repair recovered it by estimate, but routing the whole die
-again from its guides cost 11 ps against that estimate, and the ECO ends at -7.7 ps on four endpoints
-(``u_peak/winner_i[3]``, a lane 2 product, ``u_peak/power[33]`` and a squarer bit).
+Where it landed. The capacitance alone took 9.3 ps of the reserve, on the endpoints that limit the frozen design: the
+carry chains of the peak unit's squarers and the lane products. The wires of these paths were not broken down by layer.
+The replacements took another 17.8 ps on the same chains, because every carry passes a majority cell. Repair with a 20 ps
+margin recovered it by estimate, and routing the whole die again from its guides cost 18.4 ps against that estimate. The
+Vt swap on the extracted routed database (27 cells to SLVT, no wire changed) then brought setup to +15.0 ps.
 
-The reserve. The specification keeps 30 ps of setup for the update. Route-3 had only 9 ps, which the capacitance used
-almost entirely, so the replacements had to be repaired from nothing. The next ECO round should repair with a setup margin
-that covers the reroute (about 15 ps) and repair again on the extracted routed database. The ECO's hold repair in shift
-mode cleared the ``rst_n`` path that the frozen design still misses.
+The reserve. The specification keeps 30 ps of setup for the update. Route-4 had 31 ps, of which the capacitance used 9.3 ps
+and the replacements, the route and the repair together 6.7 ps, leaving 15.0 ps by the flow's timing.
+
+The previous run, route-3-eco on route-3, started from 9 ps, repaired without margin and ended at -7.66 ps at sign-off.

@@ -89,3 +89,8 @@ router markers, DRC deck       0; deck passes on its default draw of windows
 
 The own checks passed: four-state reset (2,232 cycles, no unknown output), scan shift through all eight chains
 (7,437 flops, no mismatch), targets, the clock tree, and each of their fault runs failed as it must.
+
+DRC coverage. The deck draws 98 of the die's 486 windows a run. ``signoff run signoff/pawpaw_cpe.toml --only drc --seed N``
+with N = 2 to 7, each with its own ``--out``, ran on route-4's GDS and passed with no violation (34,471 to 36,405 markers
+in the rules that stock blocks break too, not judged). ``make drc-windows`` counts the windows of the default draw and
+these six: 302 of 486 (62.1%). The other 184 windows were not checked.

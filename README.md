@@ -16,8 +16,10 @@ The picture is the final GDS of run route-4 (265.68 by 177.12 um).
 The frozen level's figures come from run route-4 (`runs/route-4.rst`): RTL of commit 204a9b0, the stages of commit
 6897553 through detailed routing (run route-3), then the ECO stage, finish and views of commit 85378f0, and the whole
 `signoff run` of `signoff/pawpaw_cpe.toml` with `--record` at that commit (`make signoff-frozen SIGNOFF_FLAGS=--record`).
-The kit-update rows come from run route-3-eco, the ECO on route-3's final database (`make eco`, `make views-eco` and the
-whole `signoff run` of `signoff/pawpaw_cpe_eco.toml`); the ECO is being run again on route-4.
+The kit-update rows come from run route-4-eco (`runs/route-4-eco.rst`), the ECO of commit 1f4f187 on route-4's final
+database (`make eco views-eco`), by the ECO stage's own timing with the updated extraction; its whole `signoff run` of
+`signoff/pawpaw_cpe_eco.toml` with `--record` was started at commit 1f4f187 plus the records and had not ended when
+these figures were written.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -36,12 +38,11 @@ whole `signoff run` of `signoff/pawpaw_cpe_eco.toml`); the ECO is being run agai
 | static IR drop, each SRAM at its Liberty figure (3.1 mW) | 3% per rail | 0.89% (6.2 mV), fed at the M9 pins | route-4 |
 | power on the workload | none | 63.6 mW, 24.9 mW of it in the SRAMs | route-4 |
 | router markers, DRC deck, LVS | none beyond a stock block's | 0; deck passes on its default draw of 98 of 486 windows; LVS passes | route-4 |
-| kit update: banned instances | none | 0 of 5,311 left (MAJx2, MAJx3 replaced by OA222x2) | route-3-eco |
-| kit update: other changes | 10% of standard cells | 5 of 114,294 added, none removed or moved (`check-eco`) | route-3-eco |
-| kit update: setup after the ECO | WNS >= 0 | -7.66 ps, 4 endpoints in `u_peak` and lane 2 (sign-off, +12% extraction) | route-3-eco |
-| kit update: hold, both modes | WNS >= 0 | +6.3 ps; shift-mode hold passes | route-3-eco |
-| kit update: outline, pins, SRAM placement | unchanged | unchanged (`frozen` and `check-eco`) | route-3-eco |
-| kit update: power and IR drop | 3% per rail | 64.5 mW, 0.89% | route-3-eco |
+| kit update: banned instances | none | 0 of 5,311 left (MAJx2, MAJx3 replaced by OA222x2), by the ECO stage | route-4-eco |
+| kit update: other changes | 10% of standard cells | 153 of 119,613 (0.13%), by the ECO stage's count | route-4-eco |
+| kit update: setup after the ECO | WNS >= 0 | +15.0 ps (flow, +12% extraction); sign-off not yet read | route-4-eco |
+| kit update: hold, both modes | WNS >= 0 | +11.0 ps functional, +14.9 ps shift (flow, FF) | route-4-eco |
+| kit update: previous run | | -7.66 ps setup at sign-off on route-3 | route-3-eco |
 
 ## Status
 
@@ -54,14 +55,16 @@ the `u_stream_in` net of 75 loads (repair with 10% margin), and the setup reserv
 database, which keep every metal shape, from +21.0 to +31.0 ps).
 
 Open:
-- the kit-update level `pawpaw_cpe-eco` is not signed off. Its last run (route-3-eco, on route-3) fails setup by
-  7.66 ps, which stands in `signoff/pending`; the ECO now repairs setup with 20 ps before its whole-die route and ends on
-  the same Vt swap, and is being run on route-4;
+- the kit-update level `pawpaw_cpe-eco` is not signed off yet. Route-4-eco ends at +15.0 ps of setup and +11.0 ps of
+  hold by the flow; its whole sign-off run and own checks (`make signoff-eco SIGNOFF_FLAGS=--record`) had not ended when
+  this was written, and `runs/signoff.csv` still holds the route-3-eco figures for that level;
 - `make signoff` has not been run through from a clean checkout. A fresh clone of commit 0e6071e with an empty `build/`
   rebuilt synthesis through the repaired global route with every stage figure equal to route-3's; the stages after it ran
   in the working build only;
-- release 1.0 has not been run;
-- DRC on windows beyond the deck's default draw: further `--seed` runs on route-4's GDS are in progress;
+- release 1.0 is not made: `signoff run --release` of the frozen level was started beside the ECO sign-off and had not
+  ended; the ECO level's release run was not started;
+- DRC beyond the default draw: seeds 2 to 7 on route-4's GDS passed and cover 302 of 486 windows (62.1%,
+  `make drc-windows`); no further seed ran on the ECO level's GDS;
 - `make ci` takes 38.7 minutes against the aim of 20, most of it timing-driven global placement;
 - hold repair inserted 9,071 buffers with the margins of route-3, against about 3,260 in route-2;
 - the cell count is about twice the 50,000 estimate; the six surviving mutants of the default draw are traced in
