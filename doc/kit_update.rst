@@ -32,7 +32,8 @@ instance without one.
 Repair then added 2 cells and resized 175. Legalisation moved 2,238 of the 5,464 new or resized cells and no other
 cell. The stage counts 153 changes (added, resized or moved, the 27 Vt swaps of the last round among them) of the 119,613
 frozen standard cells besides the replacements, against 10% allowed. ``make check-eco`` measures the same against the
-frozen database in the sign-off of this level.
+frozen database: 13 of 114,302 (2 added, 11 moved, none removed) and 165 resized in place, with no banned instance
+left and every SRAM at its frozen place.
 
 Cost
 ----
@@ -47,9 +48,11 @@ replacements and electrical repair +3.9         +11.1        not timed    119,61
 setup (20 ps) and hold repair      +20.1        +11.1        not timed    119,615   14,563.9
 whole-die route, extracted         +1.7         +11.0        not timed    119,615   14,563.9
 Vt swap on the routed database     +15.0        +11.0        +14.9        119,615   14,563.9
+sign-off of the ECO                +15.0        +11.0        +11.0        119,615   14,563.9
 ================================== ============ ============ ============ ========= ============
 
-Standard-cell area grew by 233 um2 (1.6%), almost all of it the larger OA222x2.
+Standard-cell area grew by 233 um2 (1.6%), almost all of it the larger OA222x2. Power on the workload rose from 63.6 mW
+to 64.5 mW, and the IR drop stayed at 0.89%. The sign-off run ended SIGNOFF PASS.
 
 Where it landed. The capacitance alone took 9.3 ps of the reserve, on the endpoints that limit the frozen design: the
 carry chains of the peak unit's squarers and the lane products. The wires of these paths were not broken down by layer.

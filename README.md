@@ -17,9 +17,8 @@ The frozen level's figures come from run route-4 (`runs/route-4.rst`): RTL of co
 6897553 through detailed routing (run route-3), then the ECO stage, finish and views of commit 85378f0, and the whole
 `signoff run` of `signoff/pawpaw_cpe.toml` with `--record` at that commit (`make signoff-frozen SIGNOFF_FLAGS=--record`).
 The kit-update rows come from run route-4-eco (`runs/route-4-eco.rst`), the ECO of commit 1f4f187 on route-4's final
-database (`make eco views-eco`), by the ECO stage's own timing with the updated extraction; its whole `signoff run` of
-`signoff/pawpaw_cpe_eco.toml` with `--record` was started at commit 1f4f187 plus the records and had not ended when
-these figures were written.
+database (`make eco views-eco`), and its whole `signoff run` of `signoff/pawpaw_cpe_eco.toml` with `--record` and
+own checks (`make signoff-eco SIGNOFF_FLAGS=--record`) at commit 183302d.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -38,15 +37,20 @@ these figures were written.
 | static IR drop, each SRAM at its Liberty figure (3.1 mW) | 3% per rail | 0.89% (6.2 mV), fed at the M9 pins | route-4 |
 | power on the workload | none | 63.6 mW, 24.9 mW of it in the SRAMs | route-4 |
 | router markers, DRC deck, LVS | none beyond a stock block's | 0; deck passes on its default draw of 98 of 486 windows; LVS passes | route-4 |
-| kit update: banned instances | none | 0 of 5,311 left (MAJx2, MAJx3 replaced by OA222x2), by the ECO stage | route-4-eco |
-| kit update: other changes | 10% of standard cells | 153 of 119,613 (0.13%), by the ECO stage's count | route-4-eco |
-| kit update: setup after the ECO | WNS >= 0 | +15.0 ps (flow, +12% extraction); sign-off not yet read | route-4-eco |
-| kit update: hold, both modes | WNS >= 0 | +11.0 ps functional, +14.9 ps shift (flow, FF) | route-4-eco |
-| kit update: previous run | | -7.66 ps setup at sign-off on route-3 | route-3-eco |
+| kit update: banned instances | none | 0 of 5,311 left (MAJx2, MAJx3 replaced by OA222x2) (`check-eco`) | route-4-eco |
+| kit update: other changes | 10% of standard cells | 13 of 114,302 (0.01%): 2 added, 11 moved, none removed; 165 resized in place (`check-eco`) | route-4-eco |
+| kit update: setup after the ECO | WNS >= 0 | +15.0 ps (sign-off, +12% extraction) | route-4-eco |
+| kit update: hold, both modes | WNS >= 0 | +11.0 ps | route-4-eco |
+| kit update: outline, pins, SRAM placement | unchanged | unchanged (`frozen` and `check-eco`) | route-4-eco |
+| kit update: power and IR drop | 3% per rail | 64.5 mW, 0.89% | route-4-eco |
 
 ## Status
 
-The frozen level `pawpaw_cpe` is signed off: the whole `signoff run` of route-4 ended `SIGNOFF PASS pawpaw_cpe: 28 passed;
+Both levels are signed off. The kit-update level's whole `signoff run` of route-4-eco ended `SIGNOFF PASS
+pawpaw_cpe-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`, and its own checks passed
+(`check-eco`, scan shift, four-state reset, targets, clock tree with 43.7 ps skew, and their fault runs). A
+`signoff run --release` of the frozen level at commit 183302d ended `SIGNOFF PASS pawpaw_cpe: 29 passed` (the record check
+compared its figures with `runs/signoff.csv`). The frozen level `pawpaw_cpe` is signed off: the whole `signoff run` of route-4 ended `SIGNOFF PASS pawpaw_cpe: 28 passed;
 not applicable: frozen, antenna, rebuilt, levels, faults, record`, and the project's own checks on its final database
 passed (scan shift through all eight chains, four-state reset, targets, clock tree, each seen failing on its bad input).
 Route-4 closed the three misses of route-3 in the ECO stage on the routed database: shift-mode hold on `rst_n` and
@@ -55,14 +59,11 @@ the `u_stream_in` net of 75 loads (repair with 10% margin), and the setup reserv
 database, which keep every metal shape, from +21.0 to +31.0 ps).
 
 Open:
-- the kit-update level `pawpaw_cpe-eco` is not signed off yet. Route-4-eco ends at +15.0 ps of setup and +11.0 ps of
-  hold by the flow; its whole sign-off run and own checks (`make signoff-eco SIGNOFF_FLAGS=--record`) had not ended when
-  this was written, and `runs/signoff.csv` still holds the route-3-eco figures for that level;
 - `make signoff` has not been run through from a clean checkout. A fresh clone of commit 0e6071e with an empty `build/`
   rebuilt synthesis through the repaired global route with every stage figure equal to route-3's; the stages after it ran
   in the working build only;
-- release 1.0 is not made: `signoff run --release` of the frozen level was started beside the ECO sign-off and had not
-  ended; the ECO level's release run was not started;
+- release 1.0 is not made: the frozen level's release run passed, but the ECO level's `signoff run --release` has not
+  been run, and `--record` and `--release` cannot be combined in one run;
 - DRC beyond the default draw: seeds 2 to 7 on route-4's GDS passed and cover 302 of 486 windows (62.1%,
   `make drc-windows`); no further seed ran on the ECO level's GDS;
 - `make ci` takes 38.7 minutes against the aim of 20, most of it timing-driven global placement;
