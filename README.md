@@ -46,6 +46,11 @@ own checks (`make signoff-eco SIGNOFF_FLAGS=--record`) at commit 183302d.
 
 ## Status
 
+Release 1.0 is commit e76c99a (tag `v1.0`). `signoff run --release` passed on both configurations: `SIGNOFF PASS
+pawpaw_cpe: 29 passed` (run at commit 183302d, whose design, flow and records differ from e76c99a only in the kit-update
+records) and `SIGNOFF PASS pawpaw_cpe-eco: 30 passed` (run at e76c99a). The targets table above gives the measured figures
+of the sign-off runs of both levels.
+
 Both levels are signed off. The kit-update level's whole `signoff run` of route-4-eco ended `SIGNOFF PASS
 pawpaw_cpe-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`, and its own checks passed
 (`check-eco`, scan shift, four-state reset, targets, clock tree with 43.7 ps skew, and their fault runs). A
@@ -62,8 +67,6 @@ Open:
 - `make signoff` has not been run through from a clean checkout. A fresh clone of commit 0e6071e with an empty `build/`
   rebuilt synthesis through the repaired global route with every stage figure equal to route-3's; the stages after it ran
   in the working build only;
-- release 1.0 is not made: the frozen level's release run passed, but the ECO level's `signoff run --release` has not
-  been run, and `--record` and `--release` cannot be combined in one run;
 - DRC beyond the default draw: seeds 2 to 7 on route-4's GDS passed and cover 302 of 486 windows (62.1%,
   `make drc-windows`); no further seed ran on the ECO level's GDS;
 - `make ci` takes 38.7 minutes against the aim of 20, most of it timing-driven global placement;
