@@ -10,8 +10,8 @@ macro, ``pawpaw_cpe``, on ASAP7 at 1,105.92 MHz (904.2 ps) at the slow corner (S
 needs to place, connect and time the block.
 
 Figures that come from a run name the run in their table. Today that run is route-4, whose database is signed off (see
-Timing at sign-off), and route-3-eco for the kit-update ECO, which was run on the database of route-3. The tables are
-updated after each new run.
+Timing at sign-off), and route-4-eco for the kit-update ECO on the final database of route-4, which is signed off too. The
+tables are updated after each new run.
 
 Outline and pins
 ----------------
@@ -274,25 +274,27 @@ database:
   ``HAxp5``, ``MAJIxp5``, ``MAJx2``, ``MAJx3``, ``XOR2xp5``, ``XNOR2xp5``). Each banned instance is replaced.
 - It raises wire capacitance on M1 to M7 by 12%. M8, M9 and all resistances stay as they were.
 
-============================================================ ========================================== ===========
-item                                                         value                                      run
-============================================================ ========================================== ===========
-banned instances in the frozen final database                5,311                                      route-3
-of them ``MAJx2``, LVT                                       5,149                                      route-3
-of them ``MAJx2``, SLVT                                      160                                        route-3
-of them ``MAJx3``, SLVT                                      2                                          route-3
-banned instances replaced                                    all 5,311, by ``OA222x2`` of the same Vt   route-3-eco
-other standard cells changed, by the ECO stage's count       7 of 119,605 (0.01%)                       route-3-eco
-setup after the ECO's route, slow corner, +12% extraction    -7.7 ps                                    route-3-eco
-hold after the ECO's route, fast corner, +12% extraction     +6.3 ps                                    route-3-eco
-shift-mode hold after the ECO's route                        not measured                               route-3-eco
-============================================================ ========================================== ===========
+=========================================================== ========================================== ============
+item                                                        value                                      run
+=========================================================== ========================================== ============
+banned instances in the frozen final database               5,311                                      route-4
+of them ``MAJx2``, LVT                                      5,147                                      route-4
+of them ``MAJx2``, SLVT                                     162                                        route-4
+of them ``MAJx3``, SLVT                                     2                                          route-4
+banned instances replaced                                   all 5,311, by ``OA222x2`` of the same Vt   route-4-eco
+other standard cells changed, by ``make check-eco``         13 of 114,302 (2 added, 11 moved)          route-4-eco
+cells resized in place, by ``make check-eco``               165                                        route-4-eco
+setup at sign-off, slow corner, +12% extraction             +15.0 ps (+30.98 ps before the update)     route-4-eco
+hold at sign-off, fast corner, both modes                   +11.0 ps                                   route-4-eco
+clock skew ``clk`` at sign-off                              42.0 ps                                    route-4-eco
+power on the workload, typical corner                       64.5 mW (63.6 mW before the update)        route-4-eco
+static IR drop, worst rail                                  0.89%                                      route-4-eco
+=========================================================== ========================================== ============
 
 The ECO keeps the outline, the pins and the SRAM placement, and apart from the banned cells and their replacements it
 adds, removes or moves at most 10% of the standard-cell instances. The chip floorplan and the pins of the LEF abstract
 therefore stay valid. The netlist, Liberty, SPEF, GDS and DEF all change, and the added capacitance makes the block
-slower. Once the ECO is closed, only views written from the ECO database are to be used, never mixed with views of the
-frozen database. ``make views-eco`` writes that set under ``build/eco/views`` with the kit's extraction rules.
-Route-3-eco has a routed ECO database, but its views and its sign-off run are not yet made.
-The kit-update ECO is being run again on the final database of route-4, and the figures of this section will be updated
-from that run.
+slower: the update took 16 ps of the 30 ps setup reserve at the slow corner. Only views written from the ECO database are
+to be used, never mixed with views of the frozen database. ``make views-eco`` writes that set under ``build/eco/views``
+with the kit's extraction rules, in the same layout as the frozen views above. The whole sign-off run of the ECO level on
+route-4-eco passes (``SIGNOFF PASS pawpaw_cpe-eco``); the account titled Kit update gives the cost step by step.
