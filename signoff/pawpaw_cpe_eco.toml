@@ -70,6 +70,15 @@ workload = "test=workload"
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
 
+# The main bench again, with checks bound to the SRAM macros and clock gate cells, which keep their
+# names in the flattened mutant model. An extra bench is not simulated on the netlists, so gate-level
+# simulation runs the main bench alone.
+[[extra_bench]]
+top = "tb_pawpaw_cpe"
+files = ["sim/fakeram_256x128.sv", "tb/tb_ring_node.sv", "tb/tb_pawpaw_cpe.sv", "tb/tb_internal_checks.sv"]
+plusargs = ["+test=workload", "+test=review", "+test=offgrid", "+test=short", "+test=stalls",
+            "+test=framing", "+test=ring", "+test=resets", "+test=reset_fetch", "+test=core_reset"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
