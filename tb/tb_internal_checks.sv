@@ -318,9 +318,10 @@ module tb_internal_monitor #(
     lane_expected = |read_history[12:3];
     if (lane_expected) lane_cycles++;
     for (int l = 0; l < LANES; l++) begin
-      if (lane_open[l] !== lane_expected)
-        complain($sformatf("lane %0d clock %s with the last word read %s", l, lane_open[l] ? "on" : "off",
-                           lane_expected ? "inside the lane pipeline" : "outside it"));
+      if (lane_open[l] === 1'b1 && !lane_expected)
+        complain($sformatf("lane %0d clock on with no subcarrier in the lane pipeline", l));
+      if (lane_open[l] !== 1'b1 && lane_expected)
+        complain($sformatf("lane %0d clock off with a subcarrier in the lane pipeline", l));
     end
 
     // REPLICA CLOCK
