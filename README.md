@@ -71,8 +71,8 @@ Open:
   `make drc-windows`); no further seed ran on the ECO level's GDS;
 - `make ci` takes 38.7 minutes against the aim of 20, most of it timing-driven global placement;
 - hold repair inserted 9,071 buffers with the margins of route-3, against about 3,260 in route-2;
-- the cell count is about twice the 50,000 estimate; the six surviving mutants of the default draw are traced in
-  `runs/mutants.rst`.
+- the cell count is about twice the 50,000 estimate; the four surviving mutants of the default draw, which change no
+  port, SRAM pin or clock gate enable, are traced in `runs/mutants.rst`.
 
 ## Using the repository
 
