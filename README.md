@@ -51,6 +51,11 @@ pawpaw_cpe: 29 passed` (run at commit 183302d, whose design, flow and records di
 records) and `SIGNOFF PASS pawpaw_cpe-eco: 30 passed` (run at e76c99a). The targets table above gives the measured figures
 of the sign-off runs of both levels.
 
+After release 1.0 both sign-off configurations gained an extra bench, the main bench with internal checks on the SRAM
+pins and clock gate cells, which catches two more mutants of the default draw (`runs/mutants.rst`). With it,
+`signoff run --only design,bench,coverage,mutants` passed for the frozen configuration and `--only design,bench` for the
+kit-update one; no whole sign-off run has been made with it yet.
+
 Both levels are signed off. The kit-update level's whole `signoff run` of route-4-eco ended `SIGNOFF PASS
 pawpaw_cpe-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`, and its own checks passed
 (`check-eco`, scan shift, four-state reset, targets, clock tree with 43.7 ps skew, and their fault runs). A
@@ -64,9 +69,12 @@ the `u_stream_in` net of 75 loads (repair with 10% margin), and the setup reserv
 database, which keep every metal shape, from +21.0 to +31.0 ps).
 
 Open:
-- `make signoff` has not been run through from a clean checkout. A fresh clone of commit 0e6071e with an empty `build/`
-  rebuilt synthesis through the repaired global route with every stage figure equal to route-3's; the stages after it ran
-  in the working build only;
+- `make signoff` from a clean checkout has not yet ended. Run clean-1 (`runs/clean-1.rst`), a fresh clone of commit
+  e54d46f with an empty `build/`, reproduced every stage figure of the signed-off build through the detailed route and
+  the ECO stage's start and changes; the rest of that run (the ECO stage's route, finish, views, both sign-off runs and
+  the own checks) had not run when this was written. The whole `make signoff` takes about 10 hours on the 15-core
+  machine, 7.5 of them for the frozen level, so it spans more than one working session and resumes from its build
+  folder through the stages' content stamps;
 - DRC beyond the default draw: seeds 2 to 7 on route-4's GDS passed and cover 302 of 486 windows (62.1%,
   `make drc-windows`); no further seed ran on the ECO level's GDS;
 - `make ci` takes 38.7 minutes against the aim of 20, most of it timing-driven global placement;
@@ -86,7 +94,7 @@ ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KL
 | `make cts`, `make global_route`, `make route`, `make eco_fix`, `make finish` | clock tree, global route, detailed route, the ECO stage on the routed database (repair, whole-die route, Vt swap), then fill, GDS and extraction |
 | `make views` | hand-off views from the final database: LEF, Liberty for each corner (one session each), netlist, SPEF, SDC |
 | `make finish-routed`, `make views-final` | fill, GDS and views from the routed database without the ECO stage, as run route-2 was finished |
-| `make signoff` | every stage to GDS, the hand-off views, the whole `signoff run` and the project's own checks (`make signoff-frozen`), then the same for the kit-update ECO (`make signoff-eco`); `SIGNOFF_FLAGS=--record` or `--release` passes to both runs |
+| `make signoff` | about 10 hours: every stage to GDS, the hand-off views, the whole `signoff run` and the project's own checks (`make signoff-frozen`), then the same for the kit-update ECO (`make signoff-eco`); `SIGNOFF_FLAGS=--record` or `--release` passes to both runs |
 | `make kit`, `make eco`, `make views-eco`, `make signoff-eco` | the kit update into `build/kit`, the ECO on the frozen final database, its views and its sign-off with `check-eco` |
 | `python3 -m model.gen_vectors` | rewrites the bench's vectors in `tests/cases/` from the reference model |
 
