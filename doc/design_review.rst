@@ -204,3 +204,28 @@ try at their fix showed one more fault.
        and the finish stage stopped on them.
      - The swaps are chosen and timed in that session and applied to the database read on its own, which checks every wire.
      - run route-4, ``make check-swap-fault``
+
+A clean-checkout run (clean-1) and the mutant survivors gave two more rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 36 14
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - T1
+     - moderate
+     - ``make signoff`` takes about 10 hours from an empty build, longer than a working session. The detailed route alone
+       took 1 h 42 min on six threads, and the ECO stage routes the whole die again.
+     - None yet. The stages' content stamps let the run resume on the same build folder. A shorter flow (an incremental
+       ECO route, more router threads once their results are shown to repeat) needs a new run to show the same figures.
+     - run clean-1
+   * - T2
+     - minor
+     - Six mutants of the default draw survived the bench, because none of them changes a port.
+     - An extra bench binds internal checks to the SRAM macros and clock gate cells, which catches two of them. The four
+       left change a register whose value is the same as the design's wherever it is used.
+     - ``runs/mutants.rst``
