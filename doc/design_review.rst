@@ -228,4 +228,4 @@ A clean-checkout run (clean-1) and the mutant survivors gave two more rows.
      - Six mutants of the default draw survived the bench, because none of them changes a port.
      - An extra bench binds internal checks to the SRAM macros and clock gate cells, which catches two of them. The four
        left change a register whose value is the same as the design's wherever it is used.
-     - ``runs/mutants.rst``
+     - the record Surviving mutants, section Internal checks
