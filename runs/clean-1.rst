@@ -40,5 +40,74 @@ takes about 10 hours on this 15-core machine: about 7.5 hours for the frozen lev
 3 hours for the kit-update level. That is more than one working session. Every stage has a content stamp, so a rerun of ``make signoff`` in a fresh
 clone of a commit with the same stage inputs, on the same build folder, starts at the first stage that has not ended.
 
-Status when this record was written (08:31 UTC): the ECO stage's whole-die route was running. The finish stage, the views,
-the sign-off runs of both levels and the own checks of this run had not run, so this run has no verdict yet.
+The first session's stop ended the run during the ECO stage's whole-die route.
+
+Second session: the frozen level to its sign-off
+------------------------------------------------
+
+The build folder survived, so a fresh clone of commit b01c5c0 (the same stage inputs as e54d46f; it adds the extra bench,
+records and documents) was linked to it and ``make signoff SIGNOFF_FLAGS=--record`` was started again at 10:15 UTC. The
+content stamps held every stage through detailed routing, and the run began at the ECO stage. Its figures equal route-4's
+stage by stage::
+
+    RECORD | eco_start | 9.1 | 0.0 | 8.9 | 0.0 | 0 | - | 119605 | 14330.0 | 3.8 |
+    ECO ROUTE 9 cells changed, 912 nets routed afresh
+    ECO ROUTE path: full
+    RECORD | eco | 21.0 | 0.0 | 10.8 | 0.0 | 0 | 0 | 119613 | 14331.0 | 3.8 |
+    SWAP 26 cells swapped to another Vt
+    RECORD | eco_swap | 31.0 | 0.0 | 10.8 | 0.0 | - | - | 119613 | 14331.0 | 3.8 |
+    FINISH decaps removed, 1233 markers with plain fillers
+    RECORD | final | 31.0 | 0.0 | 10.3 | 0.0 | 0 | 1233 | 119613 | 14331.0 | 3.8 |
+
+The layout picture that the finish stage draws from the final GDS (``build/flow/final.png``) has the same SHA-256 as
+``runs/route-4.png``.
+
+To fit the session, the run was then split into the two halves of the ``signoff`` target, each as its own make call on the
+same build folder: at 12:52, when the views began, the ``make signoff`` process group was ended, and
+``make signoff-frozen SIGNOFF_FLAGS=--record`` and ``make eco`` were started side by side. The frozen sign-off run was
+ended by the kernel's out-of-memory killer about 33 minutes in, beside the ECO's whole-die route (about 37 GB), after 22 of its
+checks had passed; it had no verdict. ``make eco`` was stopped once its route stage had ended, before the ECO finish, and
+``make signoff-frozen SIGNOFF_FLAGS=--record`` ran again alone from 15:14. A ``make eco`` started at 15:50 for the ECO finish
+beside that run's last checks, with an out-of-memory score of 1000 so that it would be the one ended, was ended by the
+out-of-memory killer after 3.5 minutes.
+
+Frozen level::
+
+    SIGNOFF PASS pawpaw_cpe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: ... setup_slack_ns=0.030977 hold_slack_ns=0.00798 ... power_mw=63.643 ...
+
+The ``--record`` run rewrote ``runs/signoff.csv`` with no change to its content: every figure of the frozen level equals
+route-4's. The run took 50 minutes alone (-j 8). The own checks that ``signoff-frozen`` runs after it passed: four-state
+reset, scan shift through all eight chains (7,437 scan flops), targets, clock tree (``CLOCK TREE PASS``), and their fault
+runs, each ending on its expected FAIL line. So ``make signoff`` from a clean checkout has ended SIGNOFF PASS for the frozen level ``pawpaw_cpe``.
+
+Kit-update level, ``eco/kit_eco.tcl`` on a copy of this run's final database, with figures equal to route-4-eco's::
+
+    ECO start: setup 21.7 ps, hold 11.1 ps
+    ECO replaced MAJx2_ASAP7_75t_L -> OA222x2_ASAP7_75t_L: 5147
+    ECO replaced MAJx2_ASAP7_75t_SL -> OA222x2_ASAP7_75t_SL: 162
+    ECO replaced MAJx3_ASAP7_75t_SL -> OA222x2_ASAP7_75t_SL: 2
+    ECO repair: 2 cells added, 175 resized, 0 removed
+    ECO other changes: 153 of 119613 frozen standard cells (0.13%)
+    ECO ROUTE 5464 cells changed, 96351 nets routed afresh
+    RECORD | eco_route | 1.7 | 0.0 | 11.0 | 0.0 | 0 | 0 | 119615 | 14563.9 | 3.9 |
+    SWAP 27 cells swapped to another Vt
+    RECORD | eco_swap | 15.0 | 0.0 | 11.0 | 0.0 | - | - | 119615 | 14563.9 | 4.0 |
+
+Times in this session:
+
+=============================================== ===========
+stage                                           time (min)
+=============================================== ===========
+ECO stage (whole-die route 1 h 43 min)          133
+finish (fill, GDS, extraction, checker)         24
+views, both corners                             6
+kit-update ECO, partly beside a sign-off run    140
+frozen sign-off run, alone                      50
+own checks and their fault runs                 22
+=============================================== ===========
+
+Not run in this session: the kit-update level's finish stage, its views, its sign-off run and its own checks
+(``make eco views-eco signoff-eco``, about 80 minutes). The ECO's routed database is in the build folder, and a rerun of
+``make signoff SIGNOFF_FLAGS=--record`` on it starts at the ECO finish. So ``make signoff`` has not yet ended for the
+kit-update level, and the kit-update level's rows of ``runs/signoff.csv`` are still those of route-4-eco.

@@ -18,7 +18,8 @@ The frozen level's figures come from run route-4 (`runs/route-4.rst`): RTL of co
 `signoff run` of `signoff/pawpaw_cpe.toml` with `--record` at that commit (`make signoff-frozen SIGNOFF_FLAGS=--record`).
 The kit-update rows come from run route-4-eco (`runs/route-4-eco.rst`), the ECO of commit 1f4f187 on route-4's final
 database (`make eco views-eco`), and its whole `signoff run` of `signoff/pawpaw_cpe_eco.toml` with `--record` and
-own checks (`make signoff-eco SIGNOFF_FLAGS=--record`) at commit 183302d.
+own checks (`make signoff-eco SIGNOFF_FLAGS=--record`) at commit 183302d. Run clean-1 (`runs/clean-1.rst`), `make signoff` from a clean checkout
+at commits e54d46f and b01c5c0, reproduced the frozen level's figures exactly and ended `SIGNOFF PASS pawpaw_cpe`.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -54,7 +55,8 @@ of the sign-off runs of both levels.
 After release 1.0 both sign-off configurations gained an extra bench, the main bench with internal checks on the SRAM
 pins and clock gate cells, which catches two more mutants of the default draw (`runs/mutants.rst`). With it,
 `signoff run --only design,bench,coverage,mutants` passed for the frozen configuration and `--only design,bench` for the
-kit-update one; no whole sign-off run has been made with it yet.
+kit-update one, and the whole frozen sign-off run of clean-1 (commit b01c5c0) passed with it; no whole kit-update sign-off
+run has been made with it yet.
 
 Both levels are signed off. The kit-update level's whole `signoff run` of route-4-eco ended `SIGNOFF PASS
 pawpaw_cpe-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`, and its own checks passed
@@ -68,16 +70,26 @@ Route-4 closed the three misses of route-3 in the ECO stage on the routed databa
 the `u_stream_in` net of 75 loads (repair with 10% margin), and the setup reserve (26 LVT to SLVT swaps on the routed
 database, which keep every metal shape, from +21.0 to +31.0 ps).
 
+`make signoff` from a clean checkout (run clean-1, `runs/clean-1.rst`): a fresh clone of commit e54d46f with an empty
+`build/` ran every stage through detailed routing in one working session, and a fresh clone of commit b01c5c0 (the same
+stage inputs) resumed it on that build folder in the next through the ECO stage, finish, views, the whole `signoff run`
+with `--record` and the own checks: `SIGNOFF PASS pawpaw_cpe: 28 passed`, with every stage figure, the layout picture and
+every figure of `runs/signoff.csv` equal to route-4's. The frozen level's sign-off is therefore reproduced from a clean
+checkout. To fit the session the second half ran as its two make targets (`signoff-frozen`, then `eco`) rather than
+one `make signoff` call, and the frozen sign-off run was repeated once after the out-of-memory killer ended a first one
+beside the kit-update ECO's route.
+
 Open:
-- `make signoff` from a clean checkout has not yet ended. Run clean-1 (`runs/clean-1.rst`), a fresh clone of commit
-  e54d46f with an empty `build/`, reproduced every stage figure of the signed-off build through the detailed route and
-  the ECO stage's start and changes; the rest of that run (the ECO stage's route, finish, views, both sign-off runs and
-  the own checks) had not run when this was written. The whole `make signoff` takes about 10 hours on the 15-core
-  machine, 7.5 of them for the frozen level, so it spans more than one working session and resumes from its build
-  folder through the stages' content stamps;
+- `make signoff` from a clean checkout has not yet ended for the kit-update level: in clean-1 the kit-update ECO ran
+  through its route and Vt swap with route-4-eco's figures (setup +15.0 ps, hold +11.0 ps, 119,615 cells), but its
+  finish, views, sign-off run and own checks (about 80 minutes) have not run. The whole `make signoff` takes about 10
+  hours on the 15-core machine, more than a working session, and resumes from its build folder through the stages'
+  content stamps; the kit-update level's figures above are still those of route-4-eco;
 - DRC beyond the default draw: seeds 2 to 7 on route-4's GDS passed and cover 302 of 486 windows (62.1%,
   `make drc-windows`); no further seed ran on the ECO level's GDS;
-- `make ci` takes 38.7 minutes against the aim of 20, most of it timing-driven global placement;
+- `make ci` takes 38.7 minutes against the aim of 20, most of it timing-driven global placement (the function
+  side alone, `make function` at commit b01c5c0 with the extra bench, took 6.4 minutes with six jobs beside a detailed
+  route); the CI service reported 3,997 s for its run at commit b01c5c0;
 - hold repair inserted 9,071 buffers with the margins of route-3, against about 3,260 in route-2;
 - the cell count is about twice the 50,000 estimate; the four surviving mutants of the default draw, which change no
   port, SRAM pin or clock gate enable, are traced in `runs/mutants.rst`.
