@@ -220,8 +220,8 @@ A clean-checkout run (clean-1) and the mutant survivors gave two more rows.
      - moderate
      - ``make signoff`` takes about 10 hours from an empty build, longer than a working session. The detailed route alone
        took 1 h 42 min on six threads, and the ECO stage routes the whole die again.
-     - None yet. The stages' content stamps let the run resume on the same build folder: clean-1 ran over two sessions
-       and ended SIGNOFF PASS for the frozen level; the kit-update level's finish and sign-off are still to run. Each
+     - None yet. The stages' content stamps let the run resume on the same build folder: clean-1 ran over three sessions
+       and ended SIGNOFF PASS for both levels with every own check passing. Each
        whole-die route (three in all) takes 1 h 42 min, and a sign-off run beside one was ended for lack of memory. A
        shorter flow (an incremental ECO route, more router threads once their results are shown to repeat) needs a new
        run to show the same figures.

@@ -111,3 +111,44 @@ Not run in this session: the kit-update level's finish stage, its views, its sig
 (``make eco views-eco signoff-eco``, about 80 minutes). The ECO's routed database is in the build folder, and a rerun of
 ``make signoff SIGNOFF_FLAGS=--record`` on it starts at the ECO finish. So ``make signoff`` has not yet ended for the
 kit-update level, and the kit-update level's rows of ``runs/signoff.csv`` are still those of route-4-eco.
+
+Third session: the kit-update level to its sign-off
+---------------------------------------------------
+
+The build folder survived again, and in the same clone (commit b01c5c0) ``make signoff-eco SIGNOFF_FLAGS=--record`` was
+started at 17:46 UTC. It held every frozen stage and the kit-update ECO's route and began at the ECO finish. Its figures
+equal route-4-eco's::
+
+    FINISH decaps removed, 1323 markers with plain fillers
+    RECORD | final | 15.0 | 0.0 | 11.0 | 0.0 | 0 | 1323 | 119615 | 14563.9 | 4.0 |
+
+The layout picture of the kit-update level's final GDS (``build/eco/final.png``) has the same SHA-256 as
+``runs/route-4-eco.png``. The whole sign-off run of ``signoff/pawpaw_cpe_eco.toml``, with the extra bench::
+
+    SIGNOFF PASS pawpaw_cpe-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    figures: ... power_mw=64.504 ... setup_slack_ns=0.015001 hold_slack_ns=0.011008 ...
+
+The ``--record`` run rewrote ``runs/signoff.csv`` with no change to its content. The own checks that ``signoff-eco``
+runs after it passed: ``check-eco`` (no banned instance left of 5,311, SRAMs unchanged, 13 of 114,302 other changes,
+``ECO PASS``), four-state reset, scan shift through all eight chains (7,437 scan flops), targets, the clock tree
+(43.7 ps skew at the slow corner, 26.8 ps at the fast, ``CLOCK TREE PASS``), and their fault runs, each ending on its
+expected FAIL line. make ended without an error.
+
+So ``make signoff`` from a clean checkout has ended SIGNOFF PASS, with every own check passing, for both levels, over
+three sessions on one build folder, as the make targets ``signoff`` (first two sessions), ``signoff-frozen``, ``eco``
+and ``signoff-eco``, which are the parts of ``signoff``.
+
+Times in this session:
+
+=============================================== ===========
+stage                                           time (min)
+=============================================== ===========
+kit-update finish (fill, GDS, extraction)       37
+kit-update views, both corners                  12
+kit-update sign-off run (-j 8)                  60
+own checks, ``check-eco``, their fault runs     28
+=============================================== ===========
+
+The sign-off run shared the machine with DRC runs of further seeds on the kit-update GDS (six threads), so it took
+longer than the frozen level's 50 minutes alone. During the finish stage the machine had about 40 GB in use, with nothing else
+running.
