@@ -18,8 +18,9 @@ The frozen level's figures come from run route-4 (`runs/route-4.rst`): RTL of co
 `signoff run` of `signoff/pawpaw_cpe.toml` with `--record` at that commit (`make signoff-frozen SIGNOFF_FLAGS=--record`).
 The kit-update rows come from run route-4-eco (`runs/route-4-eco.rst`), the ECO of commit 1f4f187 on route-4's final
 database (`make eco views-eco`), and its whole `signoff run` of `signoff/pawpaw_cpe_eco.toml` with `--record` and
-own checks (`make signoff-eco SIGNOFF_FLAGS=--record`) at commit 183302d. Run clean-1 (`runs/clean-1.rst`), `make signoff` from a clean checkout
-at commits e54d46f and b01c5c0, reproduced the frozen level's figures exactly and ended `SIGNOFF PASS pawpaw_cpe`.
+own checks (`make signoff-eco SIGNOFF_FLAGS=--record`) at commit 183302d. Run clean-1 (`runs/clean-1.rst`), `make signoff`
+from a clean checkout at commits e54d46f and b01c5c0, reproduced the figures of both levels exactly and ended
+`SIGNOFF PASS pawpaw_cpe` and `SIGNOFF PASS pawpaw_cpe-eco`.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -37,7 +38,8 @@ at commits e54d46f and b01c5c0, reproduced the frozen level's figures exactly an
 | outline and utilisation | 3:2 at 53% | 265.68 x 177.12 um, 57.3% routed | route-4 |
 | static IR drop, each SRAM at its Liberty figure (3.1 mW) | 3% per rail | 0.89% (6.2 mV), fed at the M9 pins | route-4 |
 | power on the workload | none | 63.6 mW, 24.9 mW of it in the SRAMs | route-4 |
-| router markers, DRC deck, LVS | none beyond a stock block's | 0; deck passes on its default draw of 98 of 486 windows; LVS passes | route-4 |
+| router markers, DRC deck, LVS | none beyond a stock block's | 0; deck passes on 302 of 486 windows (default draw of 98, seeds 2 to 7); LVS passes | route-4 |
+| kit update: router markers, DRC deck, LVS | none beyond a stock block's | 0; deck passes on 347 of 486 windows (default draw, seeds 2 to 12); LVS passes | clean-1 |
 | kit update: banned instances | none | 0 of 5,311 left (MAJx2, MAJx3 replaced by OA222x2) (`check-eco`) | route-4-eco |
 | kit update: other changes | 10% of standard cells | 13 of 114,302 (0.01%): 2 added, 11 moved, none removed; 165 resized in place (`check-eco`) | route-4-eco |
 | kit update: setup after the ECO | WNS >= 0 | +15.0 ps (sign-off, +12% extraction) | route-4-eco |
@@ -47,49 +49,45 @@ at commits e54d46f and b01c5c0, reproduced the frozen level's figures exactly an
 
 ## Status
 
-Release 1.0 is commit e76c99a (tag `v1.0`). `signoff run --release` passed on both configurations: `SIGNOFF PASS
-pawpaw_cpe: 29 passed` (run at commit 183302d, whose design, flow and records differ from e76c99a only in the kit-update
-records) and `SIGNOFF PASS pawpaw_cpe-eco: 30 passed` (run at e76c99a). The targets table above gives the measured figures
-of the sign-off runs of both levels.
+Both levels are signed off, and both sign-offs were reproduced by `make signoff` from a clean checkout.
 
-After release 1.0 both sign-off configurations gained an extra bench, the main bench with internal checks on the SRAM
-pins and clock gate cells, which catches two more mutants of the default draw (`runs/mutants.rst`). With it,
-`signoff run --only design,bench,coverage,mutants` passed for the frozen configuration and `--only design,bench` for the
-kit-update one, and the whole frozen sign-off run of clean-1 (commit b01c5c0) passed with it; no whole kit-update sign-off
-run has been made with it yet.
-
-Both levels are signed off. The kit-update level's whole `signoff run` of route-4-eco ended `SIGNOFF PASS
-pawpaw_cpe-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`, and its own checks passed
-(`check-eco`, scan shift, four-state reset, targets, clock tree with 43.7 ps skew, and their fault runs). A
-`signoff run --release` of the frozen level at commit 183302d ended `SIGNOFF PASS pawpaw_cpe: 29 passed` (the record check
-compared its figures with `runs/signoff.csv`). The frozen level `pawpaw_cpe` is signed off: the whole `signoff run` of route-4 ended `SIGNOFF PASS pawpaw_cpe: 28 passed;
-not applicable: frozen, antenna, rebuilt, levels, faults, record`, and the project's own checks on its final database
-passed (scan shift through all eight chains, four-state reset, targets, clock tree, each seen failing on its bad input).
-Route-4 closed the three misses of route-3 in the ECO stage on the routed database: shift-mode hold on `rst_n` and
-`ring_rst_n` (hold buffers, with the functional reset exceptions removed before the shift check), the fast-corner slew on
-the `u_stream_in` net of 75 loads (repair with 10% margin), and the setup reserve (26 LVT to SLVT swaps on the routed
-database, which keep every metal shape, from +21.0 to +31.0 ps).
-
-`make signoff` from a clean checkout (run clean-1, `runs/clean-1.rst`): a fresh clone of commit e54d46f with an empty
-`build/` ran every stage through detailed routing in one working session, and a fresh clone of commit b01c5c0 (the same
-stage inputs) resumed it on that build folder in the next through the ECO stage, finish, views, the whole `signoff run`
-with `--record` and the own checks: `SIGNOFF PASS pawpaw_cpe: 28 passed`, with every stage figure, the layout picture and
-every figure of `runs/signoff.csv` equal to route-4's. The frozen level's sign-off is therefore reproduced from a clean
-checkout. To fit the session the second half ran as its two make targets (`signoff-frozen`, then `eco`) rather than
-one `make signoff` call, and the frozen sign-off run was repeated once after the out-of-memory killer ended a first one
-beside the kit-update ECO's route.
+- Release 1.0 is commit e76c99a (tag `v1.0`). `signoff run --release` passed on both configurations: `SIGNOFF PASS
+  pawpaw_cpe: 29 passed` (run at commit 183302d, whose design, flow and records differ from e76c99a only in the
+  kit-update records) and `SIGNOFF PASS pawpaw_cpe-eco: 30 passed` (run at e76c99a). The targets table above gives the
+  measured figures of the sign-off runs of both levels.
+- Frozen level `pawpaw_cpe`: the whole `signoff run` of route-4 ended `SIGNOFF PASS pawpaw_cpe: 28 passed; not
+  applicable: frozen, antenna, rebuilt, levels, faults, record`, and the project's own checks on its final database
+  passed (scan shift through all eight chains, four-state reset, targets, clock tree, each seen failing on its bad
+  input). Route-4 closed the three misses of route-3 in the ECO stage on the routed database: shift-mode hold on `rst_n`
+  and `ring_rst_n` (hold buffers, with the functional reset exceptions removed before the shift check), the fast-corner
+  slew on the `u_stream_in` net of 75 loads (repair with 10% margin), and the setup reserve (26 LVT to SLVT swaps on the
+  routed database, which keep every metal shape, from +21.0 to +31.0 ps).
+- Kit-update level `pawpaw_cpe-eco`: the whole `signoff run` of route-4-eco ended `SIGNOFF PASS pawpaw_cpe-eco: 29
+  passed; not applicable: antenna, rebuilt, levels, faults, record`, and its own checks passed (`check-eco`, scan shift,
+  four-state reset, targets, clock tree with 43.7 ps skew, and their fault runs).
+- `make signoff` from a clean checkout (run clean-1, `runs/clean-1.rst`): a fresh clone of commit e54d46f with an empty
+  `build/` ran every stage through detailed routing in one working session; a fresh clone of commit b01c5c0 (the same
+  stage inputs) resumed it on that build folder through the ECO stage, finish, views, the frozen level's whole
+  `signoff run` with `--record` and its own checks in the next, and through the kit-update ECO, its finish, views,
+  whole `signoff run` with `--record` and own checks in the third. It ended `SIGNOFF PASS pawpaw_cpe: 28 passed` and
+  `SIGNOFF PASS pawpaw_cpe-eco: 29 passed`, every own check and fault run passed, and every stage figure, both layout
+  pictures and every figure of `runs/signoff.csv` equal those of route-4 and route-4-eco. To fit the sessions, the run
+  after the first session went as the parts of the `signoff` target (`signoff-frozen`, `eco`, `signoff-eco`), each its
+  own make call on the same build folder, and the frozen sign-off run was repeated once after the out-of-memory killer
+  ended a first one beside the kit-update ECO's route.
+- After release 1.0 both sign-off configurations gained an extra bench, the main bench with internal checks on the SRAM
+  pins and clock gate cells, which catches two more mutants of the default draw (`runs/mutants.rst`). Both whole
+  sign-off runs of clean-1 ran with it; no `signoff run --release` has been made with it.
 
 Open:
-- `make signoff` from a clean checkout has not yet ended for the kit-update level: in clean-1 the kit-update ECO ran
-  through its route and Vt swap with route-4-eco's figures (setup +15.0 ps, hold +11.0 ps, 119,615 cells), but its
-  finish, views, sign-off run and own checks (about 80 minutes) have not run. The whole `make signoff` takes about 10
-  hours on the 15-core machine, more than a working session, and resumes from its build folder through the stages'
-  content stamps; the kit-update level's figures above are still those of route-4-eco;
-- DRC beyond the default draw: seeds 2 to 7 on route-4's GDS passed and cover 302 of 486 windows (62.1%,
-  `make drc-windows`); no further seed ran on the ECO level's GDS;
+- `make signoff` takes about 10 hours on the 15-core machine, more than a working session; it resumes from its build
+  folder through the stages' content stamps (clean-1 needed three sessions);
+- DRC beyond the default draw: seeds 2 to 7 on route-4's frozen GDS passed and cover 302 of 486 windows (62.1%), and
+  seeds 2 to 12 on clean-1's kit-update GDS passed and cover 347 of 486 (71.4%), each with the default draw
+  (`make drc-windows`, `runs/route-4.rst` and `runs/clean-1.rst`). The other windows were not checked;
 - `make ci` takes 38.7 minutes against the aim of 20, most of it timing-driven global placement (the function
   side alone, `make function` at commit b01c5c0 with the extra bench, took 6.4 minutes with six jobs beside a detailed
-  route); the CI service reported 3,997 s for its run at commit b01c5c0;
+  route); the CI service reported 3,997 s for its run at commit b01c5c0 and 4,763 s for commit e59a58b;
 - hold repair inserted 9,071 buffers with the margins of route-3, against about 3,260 in route-2;
 - the cell count is about twice the 50,000 estimate; the four surviving mutants of the default draw, which change no
   port, SRAM pin or clock gate enable, are traced in `runs/mutants.rst`.
