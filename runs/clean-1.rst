@@ -154,9 +154,9 @@ longer than the frozen level's 50 minutes alone. During the finish stage the mac
 running.
 
 DRC coverage of the kit-update level. Beside and after that sign-off run, ``signoff run signoff/pawpaw_cpe_eco.toml
---only drc --seed N`` with N = 2 to 12, each with its own ``--out`` and six or seven threads, ran on this run's
+--only drc --seed N`` with N = 2 to 18, each with its own ``--out`` and six or seven threads, ran on this run's
 kit-update GDS (``build/eco/final.gds``). Every one passed with no violation (34,739 to 37,719 markers in the rules that
 stock blocks break too, not judged), each in 20 to 27 minutes. ``make drc-windows DRC_LEVEL=eco`` counts the windows of
-the sign-off run's default draw and these eleven: 347 of 486 (71.4%); the default draw with seeds 2 to 7 alone gives
-301 (61.9%), against 302 for the same seeds on route-4's frozen GDS. The other 139 windows of the kit-update GDS were
-not checked.
+the sign-off run's default draw and these seventeen: 367 of 486 (75.5%); the default draw with seeds 2 to 7 alone gives
+301 (61.9%), against 302 for the same seeds on route-4's frozen GDS, and with seeds 2 to 12, 347 (71.4%). The other
+119 windows of the kit-update GDS were not checked.

@@ -39,7 +39,7 @@ from a clean checkout at commits e54d46f and b01c5c0, reproduced the figures of 
 | static IR drop, each SRAM at its Liberty figure (3.1 mW) | 3% per rail | 0.89% (6.2 mV), fed at the M9 pins | route-4 |
 | power on the workload | none | 63.6 mW, 24.9 mW of it in the SRAMs | route-4 |
 | router markers, DRC deck, LVS | none beyond a stock block's | 0; deck passes on 302 of 486 windows (default draw of 98, seeds 2 to 7); LVS passes | route-4 |
-| kit update: router markers, DRC deck, LVS | none beyond a stock block's | 0; deck passes on 347 of 486 windows (default draw, seeds 2 to 12); LVS passes | clean-1 |
+| kit update: router markers, DRC deck, LVS | none beyond a stock block's | 0; deck passes on 367 of 486 windows (default draw, seeds 2 to 18); LVS passes | clean-1 |
 | kit update: banned instances | none | 0 of 5,311 left (MAJx2, MAJx3 replaced by OA222x2) (`check-eco`) | route-4-eco |
 | kit update: other changes | 10% of standard cells | 13 of 114,302 (0.01%): 2 added, 11 moved, none removed; 165 resized in place (`check-eco`) | route-4-eco |
 | kit update: setup after the ECO | WNS >= 0 | +15.0 ps (sign-off, +12% extraction) | route-4-eco |
@@ -83,7 +83,7 @@ Open:
 - `make signoff` takes about 10 hours on the 15-core machine, more than a working session; it resumes from its build
   folder through the stages' content stamps (clean-1 needed three sessions);
 - DRC beyond the default draw: seeds 2 to 7 on route-4's frozen GDS passed and cover 302 of 486 windows (62.1%), and
-  seeds 2 to 12 on clean-1's kit-update GDS passed and cover 347 of 486 (71.4%), each with the default draw
+  seeds 2 to 18 on clean-1's kit-update GDS passed and cover 367 of 486 (75.5%), each with the default draw
   (`make drc-windows`, `runs/route-4.rst` and `runs/clean-1.rst`). The other windows were not checked;
 - `make ci` takes 38.7 minutes against the aim of 20, most of it timing-driven global placement (the function
   side alone, `make function` at commit b01c5c0 with the extra bench, took 6.4 minutes with six jobs beside a detailed
