@@ -282,8 +282,7 @@ constraints against the clock gate cell's Liberty view gave five more rows, and 
        gate cell's conditional CLK to GCLK arc, which carries the falling edge only, so the registers behind the gates had
        no clock edge in ``shift``. On the stitched database of run clean-3, 6,966 endpoints were left without a clock in
        that mode, 3,746 of them scan inputs: no scan hop into, inside or out of a gated unit was timed in the flow's
-       shift hold repair or in CI, and the shift-mode figures of the README and the integration notes cover the other
-       registers only.
+       shift hold repair or in CI.
      - The shift SDC holds the scan flops' scan-enable pins at 1 and leaves the gates' test enables free, timed from
        ``scan_en``'s input delay. Every stage that switches modes clears the case values of the mode before
        (``use_mode``).

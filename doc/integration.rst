@@ -11,8 +11,7 @@ needs to place, connect and time the block.
 
 Figures that come from a run name the run in their table. Today that run is clean-3 (release 1.0.1): its frozen
 database is signed off (see Timing at sign-off), and so is the kit-update ECO on that database, whose figures carry the
-name clean-3 in the section Kit update. In ``shift`` every register has its clock edge, those behind the clock gates
-too. The figures are those of one machine (see Timing at sign-off).
+name clean-3 in the section Kit update. The figures are those of one machine (see Timing at sign-off).
 
 Outline and pins
 ----------------
@@ -122,7 +121,7 @@ Timing at sign-off
 
 The frozen level is signed off. The whole sign-off run of clean-3 passes its 28 checks, among them every check of
 timing, clocks and electrical limits in both modes and at the slow, typical and fast corners, and no timing item is
-open. In ``shift`` every register has its clock edge, those behind the clock gates too. The worst figures are below.
+open. The worst figures are below.
 
 ================================ ============================================ ============================================ =======
 item                             figure                                       worst path                                   run

@@ -11,7 +11,7 @@ on a copy of the frozen final database and changes standard cells only.
 
 This page reports the kit-update level of run clean-3, on the final database of clean-3's frozen level (release 1.0.1).
 Figures are the ECO stage's own timing with the updated extraction unless marked as sign-off. SRAM paths rest on the
-typical-only SRAM view. Every register is timed in ``shift``.
+typical-only SRAM view.
 
 What the ECO changed
 --------------------

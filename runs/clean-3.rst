@@ -23,8 +23,8 @@ Shift constraints in CI's constraint check
       Error: ci_check.tcl, 76 1 flow checks failed on scan_stitch in shift
 
   The unconstrained endpoints are 3,746 scan inputs (``SI``), 2,639 data inputs (``D``), 512 SRAM write-data pins
-  and 66 output ports: the registers behind the clock gates launch nothing in that mode, so every hop that starts
-  there has no clock;
+  and 66 output ports: in the flow's timer the registers behind the clock gates launch nothing in that mode, so
+  every hop that starts there has no clock;
 - with the shift SDC of commit 382ded9 (the case value on the scan flops' ``SE`` pins)::
 
       PASS flow checks on scan_stitch in shift
@@ -159,7 +159,7 @@ func   SS       +0.030695 +0.027714 ``scan_in[3]`` to ``u_stream_in/ant_sel[0]``
 func   TT       +0.15627  +0.016946 ``u_replica/phase[4]`` to ``u_peak/g_square[1].u_i_lower/half[18]`` SI
 func   FF       +0.21722  +0.008774 ``u_replica/write_data[28]`` to ``u_path_ram[2]`` ``wd_in[28]``
 shift  SS       +0.71475  +0.027714 as ``func``
-shift  TT       +0.77201  +0.016946 as ``func``: a scan hop out of the gated replica generator, timed in ``shift`` now
+shift  TT       +0.77201  +0.016946 as ``func``: a scan hop out of the gated replica generator
 shift  FF       +0.80539  +0.008774 as ``func``
 ====== ======== ========= ========= =========================================================================================
 
@@ -169,7 +169,7 @@ those of route-4-eco. The own checks of ``signoff-frozen`` then passed: ``FOUR S
 eight chains), ``TARGETS PASS``, ``CLOCK TREE PASS``, and the fault runs each ended on their expected FAIL lines (scan
 chains 3 and 5, ``s_axis_tready`` unknown after reset, SLVT share and bench bounds, the clock tree, and the ECO end check
 with 120 slew violations). So ``make signoff`` from a clean checkout has ended SIGNOFF PASS for the frozen level of the
-current flow, with every register timed in ``shift``.
+current flow.
 
 make then went on to the kit-update level (``signoff-eco``); that session stopped there, and the kit-update stage ran in
 the next one (below).

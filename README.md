@@ -29,7 +29,7 @@ but a rebuild on another machine gives other figures than these, and is signed o
 | --- | --- | --- | --- |
 | clock `clk` at the slow corner, setup | 904.2 ps, WNS >= 0 | +30.70 ps (sign-off, extracted) | clean-3 |
 | setup reserve for the kit update | 30 ps | +30.70 ps | clean-3 |
-| hold, functional and shift, every corner | WNS >= 0 | +8.77 ps (FF, both modes, every register timed in `shift`) | clean-3 |
+| hold, functional and shift, every corner | WNS >= 0 | +8.77 ps (FF, both modes) | clean-3 |
 | slew, capacitance, fanout | Liberty's limits | electrical passes; slew at most 0.2875 ns against 0.32 ns | clean-3 |
 | port registers near the mean clock arrival | 5% of the period (45.2 ps) | 12.8 ps (sign-off) | clean-3 |
 | clock skew, registers and SRAMs | 50 ps (specification) | 48.0 ps slow, 28.7 ps fast (`make check-clock`); 46.2 ps by sign-off | clean-3 |
@@ -46,7 +46,7 @@ but a rebuild on another machine gives other figures than these, and is signed o
 | kit update: banned instances | none | 0 of 5,311 left (MAJx2, MAJx3 replaced by OA222x2) (`check-eco`) | clean-3 |
 | kit update: other changes | 10% of standard cells | 18 of 114,325 (0.02%): 10 added, 8 moved, none removed; 174 resized in place (`check-eco`) | clean-3 |
 | kit update: setup after the ECO | WNS >= 0 | +15.30 ps (sign-off, +12% extraction) | clean-3 |
-| kit update: hold, both modes | WNS >= 0 | +10.69 ps (FF, every register timed in `shift`) | clean-3 |
+| kit update: hold, both modes | WNS >= 0 | +10.69 ps (FF, both modes) | clean-3 |
 | kit update: outline, pins, SRAM placement | unchanged | unchanged (`frozen` and `check-eco`) | clean-3 |
 | kit update: power and IR drop | 3% per rail | 64.5 mW, 0.89% | clean-3 |
 
@@ -57,10 +57,10 @@ configurations, `SIGNOFF PASS pawpaw_cpe: 29 passed` and `SIGNOFF PASS pawpaw_cp
 sign-off runs of `make signoff` with `--record` passed with every own check (run clean-3).
 
 - Shift mode. The shift SDC holds the scan flops' scan-enable pins at 1 and leaves the clock gates' test enables free,
-  so every register has its clock edge in `shift`, in sign-off, in the flow's shift-mode hold repair (every stage
-  switches modes through `use_mode` in `flow/backend.tcl`) and in CI's constraint check, which reads the shift SDC as
-  sign-off does (with the shift SDC of release 1.0 it fails on 6,966 unconstrained endpoints of clean-3's stitched
-  database).
+  so the flow's shift-mode hold repair (every stage switches modes through `use_mode` in `flow/backend.tcl`) and CI's
+  constraint check, which reads the committed shift SDC, time the registers behind the clock gates in `shift`, as
+  sign-off does (with the shift SDC of release 1.0 the check fails on 6,966 unconstrained endpoints of clean-3's
+  stitched database).
 - ECO stages. Both route only the nets of the cells they change and keep every other wire (`flow/eco_route.tcl`): in
   clean-3 the frozen stage's route of 244 nets and the kit update's of 18,827 met no pin without an access point and
   ended without a marker, so the whole-die fallback did not run. After its route, the kit-update stage splits the loads
@@ -79,9 +79,9 @@ sign-off runs of `make signoff` with `--record` passed with every own check (run
   the end check passed. Sign-off: `SIGNOFF PASS pawpaw_cpe-eco: 29 passed` with `--record`, setup +15.30 ps (SS, +12%
   extraction), hold +10.69 ps (FF, both modes), slew at most 0.2804 ns; `check-eco` and every other own check of
   `signoff-eco` passed, and each fault run failed as it must.
-- Release 1.0 (commit e76c99a, tag `v1.0`) was signed off on the machine that built it; its `shift`-mode figures cover
-  the registers outside the clock gates only (design review, row U4), and its kit-update level failed sign-off when
-  rebuilt on a second machine (run clean-2, rows U1 to U3). Release 1.0.1 supersedes it.
+- Release 1.0 (commit e76c99a, tag `v1.0`) was signed off on the machine that built it. Its flow repaired shift hold,
+  and CI checked the shift SDC, without the registers behind the clock gates (design review, row U4); its kit-update
+  level failed sign-off when rebuilt on a second machine (run clean-2, rows U1 to U3). Release 1.0.1 supersedes it.
 - Nothing in the tree is specific to one layout: the ECO stages are part of the flow and run on whatever route the flow
   makes.
 
